@@ -7,7 +7,9 @@ import sys
 
 import odb
 
-FLOW_SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "flow.mk")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_settings import settings
+
 BANK_MACRO = "fakeregfile_128x64"
 BANK_NAME = re.compile(r"g_column\[(\d+)\]\.u_column\.g_bank\[(\d+)\]\.u_ram\.u_macro")
 SRAM_NAMES = {"u_control.u_state_ram.u_macro": "fakeram7_64x28",
@@ -16,20 +18,6 @@ PASS_THROUGH = re.compile(r"(BUF|INV|HB|CKINV)\w*_ASAP7_75t_")
 
 failures = []
 passed = []
-
-
-def settings():
-    """The flow's defaults from flow.mk, overridden by the environment as make does."""
-    values = {}
-    text = open(FLOW_SETTINGS).read().replace("\\\n", " ")
-    for line in text.splitlines():
-        match = re.match(r"^([A-Z_]+)\s*\?=\s*(.*)$", line)
-        if match:
-            values[match.group(1)] = " ".join(match.group(2).split())
-    for name in values:
-        if name in os.environ:
-            values[name] = os.environ[name]
-    return values
 
 
 def check(name, problems):
