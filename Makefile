@@ -2,9 +2,9 @@ CONFIG := signoff/harq_combiner.toml
 THREADS ?= 8
 NUM_BANKS ?= 4
 
-.PHONY: all test bench functional early model model-tests check-floorplan signoff clean
+.PHONY: all test bench functional early model model-tests check-floorplan own-checks signoff clean
 
-all: place
+all: gds
 
 include flow/flow.mk
 
@@ -13,7 +13,7 @@ bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 functional:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/functional
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/functional
 
 model-tests:
 	/usr/bin/python3 -m pytest -q tests/model
@@ -32,9 +32,29 @@ check-floorplan: ci-place
 # CI
 test: model-tests functional early check-floorplan
 
+# OWN CHECKS
+# Targets that the sign-off command does not measure. Every check runs, and the target fails
+# at the end if any of them failed.
+OWN_DIR = build/own
+SIGNOFF_DIR = build/signoff/harq_combiner
+own-checks:
+	@mkdir -p $(OWN_DIR); failed=""; \
+	scripts/reset_xcheck.sh $(OWN_DIR)/reset || failed="$$failed reset"; \
+	scripts/latency_check.sh $(OWN_DIR)/latency || failed="$$failed latency"; \
+	$(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/6_final.odb $(OWN_DIR)/scan || failed="$$failed scan"; \
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/design_figures.py $(FLOW_DIR)/6_final.odb \
+	  || failed="$$failed figures"; \
+	THREADS=2 JOBS=4 scripts/clock_tree.sh $(FLOW_DIR)/6_final.odb $(OWN_DIR)/clock $(SIGNOFF_DIR)/parasitics \
+	  || failed="$$failed clock"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
 # SIGN-OFF
-signoff:
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/harq_combiner
+# The command runs on the final database and GDS, and the own checks read its parasitics.
+signoff: gds
+	@failed=""; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean: clean-flow
 	rm -rf build/signoff

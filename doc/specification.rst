@@ -736,11 +736,17 @@ Timing plan
   generation.
 - The clock insertion delay must stay under 350 ps from the corner to the far east macros (420 ps
   through the divider) and the skew under 80 ps with the ICGs. This is the tightest physical budget.
-  The trunk runs on wide M6 and M7 to the centre of the lane columns and then splits into a balanced
-  tree.
-- The macros hang on the register tree with no planned offset. A planned offset of 40 to 60 ps would
-  spend most of the skew budget and shrink at FF, so it would not remove the hold cells anyway.
-- SLVT is limited to 28% of the cells. Flops and the clock tree use LVT.
+  A root buffer beside the clock pin drives the trunk to the tree's root at the core's centre, from
+  where a balanced tree spreads to the registers and the clock gates.
+- The macros hang on the register tree with no planned offset. Each macro has a branch buffer of its
+  own beside its clock pins, fed from an inner buffer of the register tree and delayed to the
+  registers' median arrival. A planned offset of 40 to 60 ps would spend most of the skew budget and
+  shrink at FF, so it would not remove the hold cells anyway.
+- The divider register is clocked from the root buffer, so that the AXI tree starts early, and is
+  delayed until the AXI registers meet the core registers' median arrival. The test mux's clock input
+  is delayed to give the AXI registers the same arrival in test mode.
+- SLVT is limited to 28% of the cells. Flops use LVT. The clock buffers and clock gates use SLVT,
+  because a tree of LVT buffers put registers at up to 397 ps at the slow corner.
 - Static IR drop stays under 3% per rail with the macro powers above.
 - The design needs no false path or multicycle path. The crossings between ``clk`` and ``axi_clk``
   are single-cycle paths.

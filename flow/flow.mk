@@ -22,6 +22,7 @@ kit_libs = $(foreach vt,$(2),\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS = $(call kit_libs,SS,$(VT_LIST))
+FAST_LIBS = $(call kit_libs,FF,$(VT_LIST))
 FLOP_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 MACRO_NAMES = fakeregfile_128x64 fakeram7_64x28 fakeram7_64x21
 MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
@@ -56,11 +57,38 @@ PIN_LAYERS_SOUTH ?= M5 M7
 PIN_CHANNEL ?= 12
 MACRO_HALO ?= 1.08
 
+# CLOCK TREE
+# SLVT buffers keep the insertion delay under the specification's 350 ps at the slow corner.
+CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_SL
+CLOCK_BUFFERS ?= BUFx12_ASAP7_75t_SL
+DIVIDER_REGISTER ?= u_clocks.divider_q_reg
+# Balancing after the tree: delay cells in front of the macro branches, the divider, the test
+# path and early leaves, in steps of about one cell's delay.
+CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_SL
+CLOCK_DELAY_STEP_PS ?= 25
+CLOCK_DELAY_LIMIT ?= 16
+CLOCK_EARLY_WINDOW_PS ?= 30
+CLOCK_BRANCH_HEADROOM_PS ?= 120
+CLOCK_CLUSTER_SIZE ?= 16
+CLOCK_CLUSTER_DIAMETER ?= 30
+HOLD_MARGIN_PS ?= 10
+
 # ROUTING
 MIN_ROUTING_LAYER ?= M2
 MAX_ROUTING_LAYER ?= M7
 CLOCK_WIRE_LAYER ?= M5
 TOP_SUPPLY_LAYER ?= M9
+ROUTING_ADJUSTMENT_M2 ?= 0.5
+ROUTING_ADJUSTMENT_M3 ?= 0.4
+ROUTING_ADJUSTMENT_UPPER ?= 0.2
+
+# FINISH
+FILL_CELLS ?= DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The register files and SRAMs are abstracts without layout, so their cells stay empty in the GDS.
+GDS_ALLOW_EMPTY ?= fake.*
+KLAYOUT ?= klayout
 
 # PLACEMENT
 # Repair keeps every flop in LVT, as synthesis mapped them.
@@ -82,11 +110,21 @@ GLOBAL_PLACE_SETTINGS = PLACE_DENSITY REPAIR_DONT_USE CLOCK_WIRE_LAYER MIN_ROUTI
 SCAN_STITCH_SETTINGS = SCAN_CHAINS SCAN_EXCLUDE
 PLACE_SETTINGS = REPAIR_DONT_USE CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   SETUP_MARGIN_PS PORT_BUFFER_CELL
+CLOCK_TREE_SETTINGS = CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER DIVIDER_REGISTER \
+  CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP_PS CLOCK_DELAY_LIMIT CLOCK_EARLY_WINDOW_PS CLOCK_BRANCH_HEADROOM_PS \
+  CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_DONT_USE
+CTS_SETTINGS = CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_DONT_USE SETUP_MARGIN_PS \
+  HOLD_MARGIN_PS
+GLOBAL_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER REPAIR_DONT_USE \
+  ROUTING_ADJUSTMENT_M2 ROUTING_ADJUSTMENT_M3 ROUTING_ADJUSTMENT_UPPER SETUP_MARGIN_PS HOLD_MARGIN_PS
+DETAILED_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FINISH_SETTINGS = FILL_CELLS CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_DONT_USE
 TAP_CELL ?= TAPCELL_ASAP7_75t_L
 PORT_BUFFER_CELL ?= BUFx4_ASAP7_75t_L
 ALL_SETTINGS = $(sort $(SYNTH_SETTINGS) $(SCAN_REPLACE_SETTINGS) $(FLOORPLAN_SETTINGS) \
   $(PINS_SETTINGS) $(MACROS_SETTINGS) $(PDN_SETTINGS) $(TAPS_SETTINGS) $(GLOBAL_PLACE_SETTINGS) \
-  $(SCAN_STITCH_SETTINGS) $(PLACE_SETTINGS))
+  $(SCAN_STITCH_SETTINGS) $(PLACE_SETTINGS) $(CLOCK_TREE_SETTINGS) $(CTS_SETTINGS) $(GLOBAL_ROUTE_SETTINGS) \
+  $(FINISH_SETTINGS))
 settings_of = $(foreach name,$(1),--set "$(name)=$($(name))")
 
 # ENVIRONMENT OF EVERY STAGE
@@ -94,7 +132,7 @@ FLOW_SDC = constraints/harq_combiner_flow.sdc
 SDC_FILES = $(FLOW_SDC) constraints/harq_combiner_func.sdc
 FLOW_ENV = $(foreach name,$(ALL_SETTINGS),$(name)="$($(name))") \
   FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-  RTL_FILES="$(RTL_FILES)" SLOW_LIBS="$(SLOW_LIBS)" FLOP_LIB=$(FLOP_LIB) \
+  RTL_FILES="$(RTL_FILES)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FLOP_LIB=$(FLOP_LIB) \
   MACRO_NAMES="$(MACRO_NAMES)" MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) \
   CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" FLOW_SDC=$(FLOW_SDC)
 
@@ -105,7 +143,7 @@ OPENROAD_CMD = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 FLOW_STAMPS = $(FLOW_DIR)/stamps
 
-.PHONY: synth floorplan pins macros pdn taps global-place scan-stitch place ci-place clean-flow
+.PHONY: synth floorplan pins macros pdn taps global-place scan-stitch place clock-tree cts global-route route final gds ci-place clean-flow
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_2_floorplan.odb
 pins: $(FLOW_DIR)/2_3_pins.odb
@@ -115,6 +153,12 @@ taps: $(FLOW_DIR)/2_6_taps.odb
 global-place: $(FLOW_DIR)/3_1_global_place.odb
 scan-stitch: $(FLOW_DIR)/3_2_scan_stitch.odb
 place: $(FLOW_DIR)/3_place.odb
+clock-tree: $(FLOW_DIR)/4_1_clock_tree.odb
+cts: $(FLOW_DIR)/4_cts.odb
+global-route: $(FLOW_DIR)/5_1_global_route.odb
+route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
 ci-place: $(FLOW_DIR)/3_2_scan_stitch.odb
 
 clean-flow:
@@ -162,6 +206,29 @@ $(FLOW_STAMPS)/3_place.stamp: $(FLOW_DIR)/3_2_scan_stitch.odb flow-force
 	@$(STAMP) $@ $< flow/place.tcl flow/common.tcl flow/layout_image.tcl $(SDC_FILES) \
 	  $(SLOW_LIBS) $(MACRO_LIBS) $(call settings_of,$(PLACE_SETTINGS))
 
+$(FLOW_STAMPS)/4_1_clock_tree.stamp: $(FLOW_DIR)/3_place.odb flow-force
+	@$(STAMP) $@ $< flow/clock_tree.tcl flow/common.tcl flow/corners.tcl $(SDC_FILES) $(SLOW_LIBS) \
+	  $(FAST_LIBS) $(MACRO_LIBS) $(call settings_of,$(CLOCK_TREE_SETTINGS))
+
+$(FLOW_STAMPS)/4_cts.stamp: $(FLOW_DIR)/4_1_clock_tree.odb flow-force
+	@$(STAMP) $@ $< flow/cts_repair.tcl flow/common.tcl flow/corners.tcl $(SDC_FILES) $(SLOW_LIBS) \
+	  $(FAST_LIBS) $(MACRO_LIBS) $(call settings_of,$(CTS_SETTINGS))
+
+$(FLOW_STAMPS)/5_1_global_route.stamp: $(FLOW_DIR)/4_cts.odb flow-force
+	@$(STAMP) $@ $< flow/global_route.tcl flow/common.tcl flow/corners.tcl $(SDC_FILES) $(SLOW_LIBS) \
+	  $(FAST_LIBS) $(MACRO_LIBS) $(call settings_of,$(GLOBAL_ROUTE_SETTINGS))
+
+$(FLOW_STAMPS)/5_2_route.stamp: $(FLOW_DIR)/5_1_global_route.odb flow-force
+	@$(STAMP) $@ $< flow/detailed_route.tcl flow/common.tcl $(call settings_of,$(DETAILED_ROUTE_SETTINGS))
+
+$(FLOW_STAMPS)/6_final.stamp: $(FLOW_DIR)/5_2_route.odb flow-force
+	@$(STAMP) $@ $< flow/finish.tcl flow/common.tcl flow/corners.tcl $(SDC_FILES) $(SLOW_LIBS) \
+	  $(FAST_LIBS) $(MACRO_LIBS) $(call settings_of,$(FINISH_SETTINGS))
+
+$(FLOW_STAMPS)/6_final_gds.stamp: $(FLOW_DIR)/6_final.odb flow-force
+	@$(STAMP) $@ $< $(FLOW_DIR)/6_final.def $(GDS_FILES) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --set "GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)"
+
 # STAGES
 $(FLOW_DIR)/1_synth.v: $(FLOW_STAMPS)/1_synth.stamp
 	@echo "$(notdir $@)"; $(FLOW_ENV) $(YOSYS) -c flow/synth.tcl > $(FLOW_DIR)/1_synth.log 2>&1 \
@@ -196,3 +263,30 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_STAMPS)/3_place.stamp
 	@IN_DB=$@ OUT_IMAGE=$(FLOW_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_CMD) -gui flow/layout_image.tcl > $(FLOW_DIR)/layout.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/layout.log; exit 1; }
+
+$(FLOW_DIR)/4_1_clock_tree.odb: $(FLOW_STAMPS)/4_1_clock_tree.stamp
+	$(call run_stage,3_place.odb,$(OPENROAD_CMD) flow/clock_tree.tcl)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_STAMPS)/4_cts.stamp
+	$(call run_stage,4_1_clock_tree.odb,$(OPENROAD_CMD) flow/cts_repair.tcl)
+
+$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_STAMPS)/5_1_global_route.stamp
+	$(call run_stage,4_cts.odb,$(OPENROAD_CMD) flow/global_route.tcl)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_STAMPS)/5_2_route.stamp
+	$(call run_stage,5_1_global_route.odb,$(OPENROAD_CMD) flow/detailed_route.tcl)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/6_final.stamp
+	$(call run_stage,5_2_route.odb,$(OPENROAD_CMD) flow/finish.tcl)
+
+# The technology file finds its LEFs relative to the DEF's folder, so it is written there.
+$(FLOW_DIR)/6_final.gds: $(FLOW_STAMPS)/6_final_gds.stamp
+	@echo "$(notdir $@)"
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --reference-dir $(FLOW_DIR) > $(FLOW_DIR)/6_final_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=harq_combiner \
+	  -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/6_final_gds.log; exit 1; }

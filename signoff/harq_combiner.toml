@@ -35,6 +35,11 @@ scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
 reason = "resets come from outside pins and pass two flip-flops of their own clock"
 
+# CLOCK OFFSETS
+[[timing.offset]]
+name = ["u_clocks.divider_q_reg"]
+reason = "the divider register is clocked from the root buffer beside the clock pin, so that the AXI clock's insertion through it stays within 420 ps; axi_phase is timed to that early edge"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,54 @@
+source flow/common.tcl
+source flow/corners.tcl
+read_corner_libraries
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# GLOBAL ROUTING
+# Capacity is reduced on the lower layers, where pin access and the rails crowd the tracks.
+set_global_routing_layer_adjustment M2 $::env(ROUTING_ADJUSTMENT_M2)
+set_global_routing_layer_adjustment M3 $::env(ROUTING_ADJUSTMENT_M3)
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT_UPPER)
+set congestion_report [file rootname $::env(OUT_DB)]_congestion.rpt
+pin_access
+global_route -congestion_report_file $congestion_report -verbose
+estimate_parasitics -global_routing
+
+set report [open [file rootname $::env(OUT_DB)].rpt w]
+puts $report "after global routing"
+report_corner_slack $report
+
+# REPAIR ON ROUTED PARASITICS
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {50 40}
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0
+global_route -start_incremental
+detailed_placement -max_displacement {50 40}
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+
+# ANTENNAS
+repair_antennas -iterations 3 -ratio_margin 20
+check_placement -verbose
+
+# REPORT
+puts $report "after repair"
+report_corner_slack $report
+puts $report "max slew           [sta::max_slew_violation_count] violations"
+puts $report "max capacitance    [sta::max_capacitance_violation_count] violations"
+puts $report "run time           [expr {[clock seconds] - $start}] s"
+close $report
+set path_report [file rootname $::env(OUT_DB)].rpt
+report_checks -corner slow -path_delay max -group_path_count 5 -format end >> $path_report
+report_checks -corner fast -path_delay min -group_path_count 5 -format end >> $path_report
+puts [exec cat $path_report]
+
+write_guides [file rootname $::env(OUT_DB)].guide
+write_stage_database
