@@ -52,7 +52,7 @@ own-checks:
 # The command runs on the final database and GDS, and the own checks read its parasitics.
 signoff: gds
 	@failed=""; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

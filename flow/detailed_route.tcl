@@ -3,9 +3,10 @@ read_db $::env(IN_DB)
 set start [clock seconds]
 
 # DETAILED ROUTING
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set drc_report [file rootname $::env(OUT_DB)]_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $drc_report -verbose 1
 
 # ANTENNAS
 # A diode placed here needs another routing pass, so the loop stops when none is added.
@@ -13,8 +14,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {![repair_antennas]} {
     break
   }
-  detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1
 }
 set antenna_report [file rootname $::env(OUT_DB)]_antenna.rpt
 check_antennas -report_file $antenna_report

@@ -83,8 +83,9 @@ ROUTING_ADJUSTMENT_M3 ?= 0.4
 ROUTING_ADJUSTMENT_UPPER ?= 0.2
 
 # FINISH
-FILL_CELLS ?= DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Every threshold voltage needs fillers of its own implant beside its cells.
+FILL_CELLS ?= $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # The register files and SRAMs are abstracts without layout, so their cells stay empty in the GDS.
 GDS_ALLOW_EMPTY ?= fake.*

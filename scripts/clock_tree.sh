@@ -25,7 +25,14 @@ mkdir -p "$out_dir"
 run_session() {
   local corner=$1 mode=$2 name=$1_$2 spef=""
   if [ -n "$spef_dir" ]; then
+    # The sign-off names its parasitics after the kit's corners.
+    case $corner in
+      slow) kit_corner=SS ;;
+      typical) kit_corner=TT ;;
+      fast) kit_corner=FF ;;
+    esac
     spef=$spef_dir/$corner.spef
+    [ -f "$spef" ] || spef=$spef_dir/$kit_corner.spef
     if [ ! -f "$spef" ]; then
       echo "FAIL parasitics: no $spef" > "$out_dir/$name.rpt"
       echo 1 > "$out_dir/$name.rc"

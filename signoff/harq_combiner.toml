@@ -53,6 +53,26 @@ what = "unread_input"
 names = ["in_rsvd"]
 reason = "tag bits reserved at freeze for the late weighting field"
 
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the registers are 32-bit words at word-aligned addresses, so the byte address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[7]", "axi_wdata[15]", "axi_wdata[23]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]"]
+reason = "reserved bits of the register map, which no writable field occupies"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so the low response bit is always 0"
+
+# SYNTHESIS
+[[retimed]]
+registers = ["g_column[3].u_column.ra_words[7]", "g_column[3].u_column.in_a[7]", "g_column[3].u_column.ac_words[7]", "g_column[3].u_column.u_match_a_commit.write_lane_in_a[7]"]
+reason = "lane 31 always belongs to word A (all ones shifted left by at most 31), so synthesis replaces its lane flags, which have no reset, by the constant"
+
 # POWER
 [power]
 workload = "test=workload"

@@ -16,8 +16,11 @@ pairs in the east, the ingest path in the west, the two single-port SRAMs in the
 
 ## Status
 
-The design is **not signed off**. The flow ends at detailed placement. Clock tree, routing, GDS and
-the whole `signoff` run are the next stage of work. RTL freeze has not been declared.
+The design is **not signed off**. The flow reaches GDS, and the whole `signoff` run 1 (record
+"First full pass to GDS" in runs/) failed on rtl, structure, routing, ir, drc, lvs and slack; the misses
+stand in signoff/pending. RTL freeze is declared at 778ba4c, the last RTL change. The frozen outline,
+from that RTL's measured cell area (6,823.4 um2 of cells and 4,643.8 um2 of macros) at 53%, is core
+180.09 x 120.15 um (21,637.8 um2) and die 184.41 x 124.47 um (22,953.5 um2).
 
 Open points, with their records in runs/:
 
@@ -55,8 +58,8 @@ Open points, with their records in runs/:
 | model/ | Python reference model, directed-case generator, Murphi protocol models |
 | tests/ | directed cases written by the reference model (tests/cases) and tests of the model |
 | constraints/ | SDC for the functional and scan-shift modes, and the flow's SDC |
-| flow/ | synthesis, scan, floorplan, pin, macro, power-grid and placement stages |
-| scripts/ | content stamps for make, the floorplan and scan check |
+| flow/ | synthesis, scan, floorplan, pin, macro, power-grid, placement, clock-tree, routing and finishing stages |
+| scripts/ | content stamps for make, the floorplan and scan check, and the own checks: scan shift, four-state reset, latency, clock-tree figures, SLVT share and utilisation |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, design review, protocol models |
 | runs/ | run table and records |
@@ -64,17 +67,19 @@ Open points, with their records in runs/:
 ## Tools
 
 The project needs the `signoff` command of this machine, which is its sign-off, and OpenROAD, Yosys
-(with read_slang), Verilator 5, Rumur (Debian package `rumur`, for `make model` only) and pytest
-(Debian package `python3-pytest`). The ASAP7 kit and its flow platform are read from `$FLOW_HOME`.
+(with read_slang), KLayout (for the GDS), Icarus Verilog 12 or later (for the own checks),
+Verilator 5, Rumur (Debian package `rumur`, for `make model` only) and pytest (Debian package
+`python3-pytest`). The ASAP7 kit and its flow platform are read from `$FLOW_HOME`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs: model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement and scan stitching, `signoff run --early` on that database, and the floorplan and scan check |
+| `make test` | the test command that CI runs: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, `signoff run --early` on that database, and the floorplan and scan check |
 | `make place` | synthesis through detailed placement in build/flow |
+| `make gds` | the whole flow to `build/flow/6_final.odb` and `6_final.gds` (about three hours on this machine) |
 | `make bench` | the testbench on the RTL under `signoff` |
 | `make model` | the two Murphi models (outside CI) |
-| `make signoff` | the whole `signoff` run; it needs the routed database, which the flow does not build yet |
+| `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`make own-checks`); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 
 `build/` is the working folder and is never committed.
