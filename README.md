@@ -11,8 +11,9 @@ core clock.
 
 ![Placed layout](runs/layout.png)
 
-The picture is run 2 of the record "Trial placement at 888.9 ps" in runs/: lane columns with mirrored macro
-pairs in the east, the ingest path in the west, the two single-port SRAMs in the southwest.
+The picture is the routed database of sign-off run 1 (record "First full pass to GDS" in runs/): lane
+columns with mirrored macro pairs in the east, the ingest path in the west, the two single-port SRAMs
+in the southwest.
 
 ## Status
 
