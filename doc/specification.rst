@@ -222,8 +222,9 @@ Drain
 -----
 
 The drain engine runs one drain at a time and picks among the pending processes in round-robin
-order. It reads the region's base and length from the state macro at the start and then offers one
-word request a cycle (process, bank, row, first, last) to the front.
+order. The search starts after the process served last, which is taken as process 0 after reset. It
+reads the region's base and length from the state macro at the start and then offers one word
+request a cycle (process, bank, row, first, last) to the front.
 
 - The front takes the request in its AG cycle when the word's bank is not used by the beat in AG,
   so a drain word yields to accumulation on a bank conflict. A dropped beat holds no bank.

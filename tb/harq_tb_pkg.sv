@@ -111,6 +111,7 @@ package harq_tb_pkg;
     word_state_t allowed [int][$];                   // key id * 1024 + word: values the word may carry
     int next_drain_id = 0;
     int current_drain = -1;
+    int last_served = 0;                             // process of the last drain started
     int drains_seen = 0;
     int words_checked = 0;
 
@@ -150,6 +151,16 @@ package harq_tb_pkg;
     function int find_drain(int id);
       foreach (drains[i])
         if (drains[i].id == id) return i;
+      return -1;
+    endfunction
+
+    // The drain arbiter searches upwards from the process after the last one served.
+    function int round_robin_pick(int pending [$]);
+      for (int step = 1; step <= PROCESSES; step++) begin
+        int process = (last_served + step) % PROCESSES;
+        foreach (pending[i])
+          if (pending[i] == process) return process;
+      end
       return -1;
     endfunction
 
@@ -397,6 +408,7 @@ package harq_tb_pkg;
       drains.delete();
       allowed.delete();
       current_drain = -1;
+      last_served = 0;
       drain_shift = 0;
       early_count = 0;
       cg_expected = 1;
@@ -431,6 +443,7 @@ package harq_tb_pkg;
           fail($sformatf("drain of process %0d started while its decode was outstanding", process));
         drains[index].started = 1;
         drains_seen++;
+        last_served = process;
         if (drains[index].optional) proc[process].stale = 1;
         else begin
           proc[process].decode = 1;

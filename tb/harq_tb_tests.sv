@@ -1129,8 +1129,30 @@ package harq_tb_tests_pkg;
     // DRAIN ORDER AND CONTENTS
     task test_drain();
       bit final_drain;
+      int first_expected;
       start_run(20000);
       result_policy = RESULTS_PASS;
+
+      // first drain after reset, with two processes pending at the pick
+      // Processes 3 and 1 finish in consecutive AG cycles. The context read of the two-beat
+      // repetition behind them takes the state port in the cycle of the first drain request, and the
+      // engine picks again with both pending. A change in that timing lets process 3 start alone
+      // and fails the check.
+      set_config(0, 0, 1);
+      arm(3, 90, 1, 1);
+      arm(1, 92, 1, 1);
+      first_expected = model.round_robin_pick('{3, 1});
+      queue_beat(3, 0, 0, 1, 1, random_llr());
+      queue_beat(1, 0, 0, 1, 1, random_llr());
+      for (int i = 0; i < 3; i++) begin
+        queue_beat(63, 0, 0, 1, 0, random_llr());
+        queue_beat(63, 0, 32, 0, 1, random_llr());
+      end
+      wait_drain_word();
+      if (vif.dr_process != 6'(first_expected))
+        fail($sformatf("first drain after reset is process %0d, expected %0d", vif.dr_process, first_expected));
+      settle();
+      check_counters();
 
       // early drain against fresh words of the next repetition, over old sums
       for (int variant = 0; variant < 2; variant++) begin
