@@ -7,17 +7,17 @@ set block [ord::get_db_block]
 set start [clock seconds]
 
 # CLOCK GATES
-# The gates sit in every gated branch, so they take the clock buffers' threshold voltage.
-set gate_suffix [lindex [split $::env(CLOCK_BUFFERS) _] end]
+# The gates sit in every gated branch. The smallest one slewed at 50 ps into the long wire to its
+# subtree, so every gate becomes the stronger SLVT cell.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set gates 0
 foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[regexp {^(ICGx[0-9p]+_ASAP7_75t)_(L|R)$} $name -> base]} {
-    $inst swapMaster [[ord::get_db] findMaster ${base}_$gate_suffix]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
     incr gates
   }
 }
-puts "clock gates on ${gate_suffix}: $gates"
+puts "clock gates as $::env(CLOCK_GATE_CELL): $gates"
 
 # TEST MUX
 # Synthesis builds the AXI clock's test mux from small gates, whose output slew on the clock
@@ -96,6 +96,21 @@ foreach iterm $mux_clock_pins {
   $iterm connect $root_net
 }
 
+# TRUNK
+# The trunk from the clock pin to the tree's root slewed at 97 to 100 ps on one wire, so a repeater
+# stands halfway.
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} {
+    set tree_root_pin $iterm
+  }
+}
+lassign [[$tree_root_pin getInst] getLocation] tree_x tree_y
+set middle [list [expr {([lindex $root_location 0] + [um $tree_x]) / 2}] \
+  [expr {([lindex $root_location 1] + [um $tree_y]) / 2}]]
+insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
+  -load_pins [get_pins [[$tree_root_pin getInst] getName]/A] -location $middle \
+  -buffer_name clkbuf_trunk -net_name clknet_trunk
+
 # ARRIVALS
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -141,11 +156,13 @@ proc pin_location {iterm} {
 }
 
 set register_arrivals {}
+set arrival_of [dict create]
 foreach inst [$block getInsts] {
   if {[string match *DF* [[$inst getMaster] getName]] && $inst ne [$divider_clock getInst]} {
     set arrival [latest_arrival [$inst getName]/CLK]
     if {$arrival ne ""} {
       lappend register_arrivals $arrival
+      dict set arrival_of [$inst getName]/CLK $arrival
     }
   }
 }
@@ -154,6 +171,107 @@ set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
 puts [format "register clock arrival: %d registers, %.1f to %.1f ps, median %.1f ps" \
   [llength $register_arrivals] [expr {[lindex $register_arrivals 0] * 1e12}] \
   [expr {[lindex $register_arrivals end] * 1e12}] [expr {$median * 1e12}]]
+
+# LATE BRANCHES
+# The tree builder balances the clock gates against the register tree with delay buffers, and
+# overshoots on the column gates with the largest subtrees: their registers came 45 to 50 ps after
+# the median. A delay buffer is taken out where some register below it is late and every register
+# below it stays within the removal window under the median afterwards.
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match *DF* [[$inst getMaster] getName]]} {
+      lappend found [$inst getName]/CLK
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set found [concat $found [registers_below [$out getNet]]]
+      }
+    }
+  }
+  return $found
+}
+set late_limit [expr {$median + $::env(CLOCK_LATE_WINDOW_PS) * 1e-12}]
+set early_limit [expr {$median - $::env(CLOCK_REMOVAL_WINDOW_PS) * 1e-12}]
+set removed {}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set step [expr {[latest_arrival $name/Y] - [latest_arrival $name/A]}]
+    set pins {}
+    set arrivals {}
+    foreach pin [registers_below [[$inst findITerm Y] getNet]] {
+      if {[dict exists $arrival_of $pin]} {
+        lappend pins $pin
+        lappend arrivals [dict get $arrival_of $pin]
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    if {![llength $arrivals] || [lindex $arrivals end] <= $late_limit ||
+        [lindex $arrivals 0] - $step < $early_limit} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    foreach pin $pins {
+      dict set arrival_of $pin [expr {[dict get $arrival_of $pin] - $step}]
+    }
+    lappend removed $name
+    puts [format "late branch: %s removed, %d registers from %.1f to %.1f ps before" $name \
+      [llength $arrivals] [expr {[lindex $arrivals 0] * 1e12}] [expr {[lindex $arrivals end] * 1e12}]]
+    set changed 1
+    break
+  }
+}
+puts "late branches: [llength $removed] delay buffers removed"
+estimate_parasitics -placement
+
+# STRONG BUFFERS
+# A buffer whose loads see a slow edge takes the stronger buffer. On late branches the stronger
+# buffer made the registers later, so only slew decides.
+set strong_master [[ord::get_db] findMaster $::env(CLOCK_STRONG_BUFFER)]
+set strong 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_BUFFERS) || [string match clkbuf_port* $name] ||
+      [string match clkbuf_trunk* $name] || $name eq "clkbuf_0_clk"} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  set slow_edge 0
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $::env(CLOCK_SLEW_TARGET_PS)} {
+        set slow_edge 1
+      }
+    }
+  }
+  if {$slow_edge} {
+    $inst swapMaster $strong_master
+    incr strong
+  }
+}
+estimate_parasitics -placement
+puts "strong buffers for slow edges: $strong"
 
 # MACRO BRANCHES
 # Each macro gets a branch of its own: a buffer beside its clock pins, fed from the nearest inner
@@ -240,8 +358,27 @@ dict for {macro pins} $macro_clock_pins {
   lappend branches $branch [lindex $pins 0] $source_location
 }
 estimate_parasitics -placement
-# The delay cells stand beside the source, so that the long wire to the macro is driven by the
-# last of them rather than loading the inner buffer.
+# The delay cells are inserted beside the source and then spread evenly along the way to the
+# branch buffer. Left at the source, the last of them drove the whole wire to the macro and the
+# branch buffer's input slewed at up to 105 ps.
+proc spread_chain {branch source_location} {
+  set chain {}
+  set driver [[[$branch findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match clkdly* [[$driver getInst] getName]]} {
+    set chain [linsert $chain 0 [$driver getInst]]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  lassign $source_location source_x source_y
+  lassign [$branch getLocation] branch_x branch_y
+  set count [llength $chain]
+  set index 0
+  foreach buffer $chain {
+    incr index
+    set x [expr {$source_x + ([um $branch_x] - $source_x) * $index / ($count + 1.0)}]
+    set y [expr {$source_y + ([um $branch_y] - $source_y) * $index / ($count + 1.0)}]
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  }
+}
 foreach {branch sample_pin source_location} $branches {
   set input [get_pins [$branch getName]/A]
   set sample [get_full_name [get_pins [[$sample_pin getInst] getName]/[[$sample_pin getMTerm] getName]]]
@@ -250,6 +387,14 @@ foreach {branch sample_pin source_location} $branches {
   set added [delay_to [list $input] [expr {$median - $offset}] $source_location]
   puts [format "%s: %.1f -> %.1f ps with %d delay buffers" [$branch getName] [expr {$before * 1e12}] \
     [expr {[latest_arrival $sample] * 1e12}] $added]
+}
+foreach {branch sample_pin source_location} $branches {
+  spread_chain $branch $source_location
+}
+estimate_parasitics -placement
+foreach {branch sample_pin source_location} $branches {
+  set sample [get_full_name [get_pins [[$sample_pin getInst] getName]/[[$sample_pin getMTerm] getName]]]
+  puts [format "%s spread: %.1f ps" [$branch getName] [expr {[latest_arrival $sample] * 1e12}]]
 }
 
 # AXI CLOCK
@@ -308,6 +453,16 @@ set_case_analysis 0 [get_ports test_mode]
 # EARLY BRANCHES
 # Branches that end well ahead of the median are delayed at their driver's input, which narrows
 # the spread from below.
+# The AXI readies are core registers with about 150 ps to the AXI pins, so their branches keep
+# their early clock.
+set kept_early {}
+foreach name $::env(CLOCK_KEEP_EARLY) {
+  set register [$block findInst $name]
+  if {$register eq "NULL"} {
+    error "CLOCK_KEEP_EARLY names $name, which is not in the design"
+  }
+  lappend kept_early [[$register findITerm CLK] getNet]
+}
 set window [expr {$::env(CLOCK_EARLY_WINDOW_PS) * 1e-12}]
 set raised 0
 set candidates 0
@@ -326,7 +481,7 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {$sample eq ""} {
+  if {$sample eq "" || [lsearch -exact $kept_early $net] >= 0} {
     continue
   }
   incr candidates

@@ -16,7 +16,7 @@ puts $report "before repair"
 report_corner_slack $report
 
 # REPAIR AT BOTH CORNERS
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -verbose
 
 # DETAILED PLACEMENT

@@ -4,7 +4,7 @@ set start [clock seconds]
 
 # DETAILED ROUTING
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set drc_report [file rootname $::env(OUT_DB)]_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 

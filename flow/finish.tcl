@@ -30,6 +30,9 @@ set report [open [file rootname $::env(OUT_DB)].rpt w]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file rootname $::env(OUT_DB)].spef
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(OUT_DB)].spef
+}
 puts $report "extracted parasitics, one set for both corners"
 report_corner_slack $report
 close $report

@@ -8,6 +8,10 @@ set block [ord::get_db_block]
 set start [clock seconds]
 
 # GLOBAL ROUTING
+# Clock nets stay on M4 and above, whose resistance is close to the M5 wires that the tree was
+# built and balanced with. On M2 and M3 the gated columns' branches slewed at 62 to 69 ps.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Capacity is reduced on the lower layers, where pin access and the rails crowd the tracks.
 set_global_routing_layer_adjustment M2 $::env(ROUTING_ADJUSTMENT_M2)
 set_global_routing_layer_adjustment M3 $::env(ROUTING_ADJUSTMENT_M3)
@@ -27,7 +31,7 @@ global_route -start_incremental
 detailed_placement -max_displacement {50 40}
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0
 global_route -start_incremental
 detailed_placement -max_displacement {50 40}

@@ -37,6 +37,11 @@ Runs
      - 319 to 341
      - 289 to 338
      - 95 ps at a delay cell's input
+   * - 5: as 4, ICGx3 gates, trunk repeater, macro delay cells spread, late delay buffers removed
+     - 252 to 344, median 321
+     - 291 to 318
+     - 281 to 328
+     - 61.5 ps at one leaf input
 
 Cause and fix
 -------------
@@ -59,11 +64,42 @@ Cause and fix
   path's arrival (tree 4: 343 ps in test mode).
 - Leaf nets more than 30 ps ahead of the median get a delay cell at their driver's input.
 
+Tree 5
+------
+
+Tree 4 on the routed database of sign-off run 2 read 360.7 ps of insertion and four kinds of slow
+edge at SS: 117.7 ps at a macro branch's input, 99.5 ps at the tree root's input at the end of the
+trunk, 62 to 69 ps at the inputs of the column gates' subtrees, and 66 ps at a few register leaves.
+The trunk's wire has 4.7 kohm in the SPEF, about 40 ohm/um, which is what M2 and M3 give, against
+the 19 ohm/um of the M5 wires that the tree was built with.
+
+- Clock nets are routed on M4 to M7 from global routing on (``CLOCK_MIN_ROUTING_LAYER``).
+- A repeater stands halfway along the trunk. It adds about 3 ps of insertion.
+- Every clock gate becomes ICGx3 in SLVT. The smallest gate slewed at 50 ps into the wire to its
+  subtree, and the stronger one took the registers' median from 339 to 321 ps.
+- The macro branches' delay cells are BUFx12 and are spread evenly from the source buffer to the
+  branch buffer. With placement parasitics no branch input is over 60 ps any more (105 ps before).
+- The tree builder balances the gates against the register tree with delay buffers and overshoots on
+  the column gates with the largest subtrees (up to 367 ps). A delay buffer is removed where some
+  register below it is more than 15 ps after the median and none falls more than 45 ps under it.
+  Fifteen were removed, and the latest register moved from 366.7 to 344.4 ps.
+- A clock buffer whose loads see more than 45 ps takes BUFx24. Giving BUFx24 to every buffer of the
+  late branches made them later (357.6 to 359.2 ps), so only slew decides.
+
+Figures of tree 5 at the clock-tree stage, with placement parasitics (the table's last row):
+
+.. code-block:: text
+
+   clock_tree slow func on 4_1_clock_tree.odb, parasitics estimated from placement, no SPEF given
+   clk        8142     252.3     344.4     350     57.3      80
+   axi_clk      83     281.4     328.1     420      3.0      80
+   1 clock tree pins over the slew limit
+     61.5 ps at clkbuf_leaf_36_clk_regs/A
+   clock_tree fast func: PASS (0 failed)
+
 Open
 ----
 
-- Insertion at the slow corner is 361 ps against 350 ps, at gated registers whose branches the tree
-  builder made deepest. At the typical corner it is 281 ps.
-- The slowest clock slew, 95 ps, is at the input of a macro branch's first delay cell, which stood at
-  the macro and loaded the inner buffer with the long wire. The delay cells now stand beside the
-  source instead.
+- Tree 5 has not been routed when this is written. Its figures on extracted parasitics are in the
+  run table once sign-off run 3 has been read.
+- One leaf input reads 61.5 ps at SS with placement parasitics, against 60 ps.

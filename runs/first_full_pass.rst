@@ -34,8 +34,27 @@ Sign-off run 1, main lines:
 
 Hold, clocks, sdc, constrained, exceptions, electrical, gatesim, bench, coverage, mutants, equiv,
 crossings, power and placement passed. The routing, DRC and LVS markers come from the patch wires
-that extraction dropped before the database was written; the finish stage now writes first. A
-second whole run was started on the corrected database and had not ended when this was written.
+that extraction dropped before the database was written; the finish stage now writes first. 
+
+Sign-off run 2 read the same routed design with the corrected finish stage (database written before
+extraction). It ended SIGNOFF FAIL with 26 checks passed and two failed:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  rtl          7 of 7 items passed
+   FAIL  slack        34 of 36 items passed
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 3.6213 % (at most 3), 25.3 mV at g_column[2].u_column.g_bank[0].u_ram.u_macro
+         fail drop/VSS: 3.7466 % (at most 3), 26.2 mV at g_column[1].u_column.g_bank[1].u_ram.u_macro
+
+The slack misses are those of run 1. The worst drop sits at the register-file macros that lie
+between two M7 straps, at 21.6 um. We rebuilt the grid on run 2's routed database with the straps on
+M7, M8 and M9 at 10.8 um and fed the solver from the new M9 pins in the same way. The drop fell to
+1.94% on VDD and 2.10% on VSS, and the unchanged grid gave the sign-off's 3.62% and 3.75% there.
 
 Own checks on the final database: scan shift PASS (16 chains, 140 s), reset xcheck PASS, latency 8
 cycles PASS, SLVT 16.20% PASS, utilisation 58.04%; clock figures with run 1's parasitics: clk

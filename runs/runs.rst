@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Slack is setup at the slow corner (SS, 0.63 V, 100 C) with
-5% derates and 27 ps uncertainty. Hold, overflow and DRC need the clock tree and routing, which no
-run has reached yet. Area is the standard-cell area with taps, without the 4,643.8 um2 of macros.
+5% derates and 27 ps uncertainty, and hold is the worst hold slack at any corner. Overflow is that of
+global routing, and DRC is what the sign-off judges. Area is the standard-cell area with taps,
+without the 4,643.8 um2 of macros.
 
 .. list-table::
    :header-rows: 1
@@ -58,13 +59,33 @@ run has reached yet. Area is the standard-cell area with taps, without the 4,643
      - not run
      - not run
      - mutant_baseline
+   * - sign-off run 1
+     - 778ba4c
+     - GDS, whole sign-off
+     - -5.8 (output), -0.4 (internal)
+     - -11.7
+     - +1.4 ps
+     - 0
+     - about 23,000 markers (patch wires lost)
+     - 7,797.9
+     - first_full_pass
+   * - sign-off run 2
+     - 778ba4c
+     - GDS, whole sign-off
+     - -5.8 (output), -0.4 (internal)
+     - -11.7
+     - +1.4 ps
+     - 0
+     - 0 judged (24,208 in rules that stock blocks break)
+     - 7,797.9
+     - first_full_pass
 
 Open points
 -----------
 
 - By the synthesis count alone, five banks (49,762 cells) lie nearer the specification's 50,000 than
   four (48,576). We build four, for the reasons in the bank count record.
-- The mutant check leaves two survivors (record "Mutant check baseline on the RTL as synthesis
-  reads it"), which change only behaviour that the specification leaves free or cannot reach.
-- Clock tree, hold at the fast corner, routing, the power grid's drop, GDS and the whole sign-off run
-  have not run.
+- The mutant check leaves one survivor, mutant 102 (the early-count compare of process 20 with
+  ``EARLY_COUNT`` at 0). It would act only at a received count of 31, and no input that the interface
+  allows takes a count above 15. Mutant 13 (the drain arbiter's reset value) is now caught by the
+  drain run, which checks the first drain after reset against the round-robin order.

@@ -222,6 +222,7 @@ proc measure {} {
   set buffers 0
   set worst_slew -1
   set worst_pin ""
+  set slow_pins {}
   dict for {name pin} $tree_pins {
     set slew [get_property $pin slew_max]
     set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
@@ -232,6 +233,9 @@ proc measure {} {
     if {$slew > $worst_slew} {
       set worst_slew $slew
       set worst_pin $name
+    }
+    if {$slew > $::slew_limit} {
+      lappend slow_pins [list $slew $name]
     }
   }
 
@@ -276,6 +280,10 @@ proc measure {} {
   }
   say [format "clock slew %.1f ps at %s, over %d clock tree pins (limit %s)" $worst_slew $worst_pin \
     [dict size $tree_pins] $::slew_limit]
+  say "[llength $slow_pins] clock tree pins over the slew limit"
+  foreach entry [lrange [lsort -real -decreasing -index 0 $slow_pins] 0 19] {
+    say [format "  %.1f ps at %s" {*}$entry]
+  }
   say ""
 
   # VERDICT

@@ -17,37 +17,47 @@ in the southwest.
 
 ## Status
 
-The design is **not signed off**. The flow reaches GDS, and the whole `signoff` run 1 (record
-"First full pass to GDS" in runs/) failed on rtl, structure, routing, ir, drc, lvs and slack; the misses
-stand in signoff/pending. RTL freeze is declared at 778ba4c, the last RTL change. The frozen outline,
-from that RTL's measured cell area (6,823.4 um2 of cells and 4,643.8 um2 of macros) at 53%, is core
-180.09 x 120.15 um (21,637.8 um2) and die 184.41 x 124.47 um (22,953.5 um2).
+The design is **not signed off**. The flow reaches GDS, and the whole `signoff` run 2 (record
+"First full pass to GDS" in runs/) passed 26 checks and failed two, ir and slack. The misses, and the
+own targets that are missed, stand in signoff/pending. RTL freeze is declared at 778ba4c, the last
+RTL change. The frozen outline, from that RTL's measured cell area (6,823.4 um2 of cells and
+4,643.8 um2 of macros) at 53%, is core 180.09 x 120.15 um (21,637.8 um2) and die 184.41 x 124.47 um
+(22,953.5 um2).
 
 Open points, with their records in runs/:
 
+- Static IR drop is 3.62% on VDD and 3.75% on VSS in run 2, at the register-file macros. The straps
+  on M7 to M9 now stand at 10.8 um, which gave 1.94% and 2.10% on run 2's placement. The flow has not
+  been rerun to sign-off with them.
+- Setup misses by 0.4 ps inside the core and by 5.8 ps at the AXI ready outputs in run 2. The flow
+  now leaves 10 ps of margin for routing, keeps the ready registers' clock branches early and ends
+  with a threshold-voltage ECO on the routed database.
+- The own clock-tree script reads 360.7 ps of insertion at SS (limit 350 ps) and up to 117.7 ps of
+  clock slew (limit 60 ps) on run 2's parasitics.
 - Four banks are built although five come nearer 50,000 cells by the synthesis count alone (44,012,
   48,576 and 49,762 cells at three, four and five banks); four give the 18 macros of the
   specification and the nearer count as placed.
-- The mutant check catches 29 of 30 drawn mutants and 19 of 20 in control logic. The two survivors
-  change only behaviour that the specification leaves free (the drain order after reset) or cannot
-  reach (an early-count compare at a received count of 31).
-- Placed paths end within a few picoseconds of zero at ideal clocks, so the clock tree will need
-  margin.
+- The mutant check leaves one survivor (mutant 102), an early-count compare that only a received
+  count of 31 reaches, which no input that the interface allows gives.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 888.9 ps | worst setup slack +1.0 ps, TNS 0 at SS, ideal clocks | trial_placement (run 2) |
-| Throughput | 1000 beats per 1000 cycles | 1000 | bench run `workload` on RTL |
-| Latency, ingest port to accumulator write | at most 9 cycles | 8 cycles by design; not yet measured by a script | specification |
-| Cells | about 50,000 and 18 SRAM macros | 48,104 at synthesis (with the macros), 48,045 placed plus 4,000 taps, 18 macros | bank_count, trial_placement |
-| Starting utilisation | 53% | 53.00% at floorplan, 54.2% placed | trial_placement |
-| Outline | 1.5:1 | core 180.09 x 120.15 um (1.499), die 184.41 x 124.47 um | trial_placement |
-| SLVT share | at most 28% of cells | 15.6% placed | trial_placement |
+| Clock | 888.9 ps | setup -0.4 ps (internal) and -5.8 ps (AXI ready outputs) at SS | sign-off run 2 |
+| Hold | no violation at any corner | +1.4 ps | sign-off run 2 |
+| Throughput | 1000 beats per 1000 cycles | 1000 | sign-off run 2, bench run `workload` |
+| Latency, ingest port to accumulator write | at most 9 cycles | 8 cycles | latency script, record reset_latency |
+| Cells | about 50,000 and 18 SRAM macros | 48,086 at synthesis, 56,751 standard cells routed without taps and fill, 18 macros | sign-off run 1 |
+| Starting utilisation | 53% | 53.00% at floorplan, 58.04% routed | first_full_pass |
+| Outline | 1.5:1 | core 180.09 x 120.15 um (1.499), die 184.41 x 124.47 um | sign-off run 2 |
+| SLVT share | at most 28% of cells | 16.20% | first_full_pass |
 | Clock uncertainty, OCV | 27 ps setup, 8 ps hold, 5% | applied in every timing run | constraints |
-| Insertion delay, skew | 350 ps (420 through the divider), 80 ps | not measured: no clock tree yet | |
-| Hold at FF | no violation | not measured: no clock tree yet | |
-| Static IR drop | at most 3% per rail | not measured: no routed grid yet | |
-| Signal layers | M1 to M7, M8 and M9 for power | flow settings M2 to M7, supply pins on M9 | check_floorplan |
+| Insertion delay | 350 ps (420 through the divider) | 360.7 ps at SS (axi_clk 329.6 ps) | clock script, run 2 parasitics |
+| Skew | 80 ps | 64.6 ps (clk), 6.5 ps (axi_clk) | clock script, run 2 parasitics |
+| Clock slew | 60 ps | 117.7 ps at SS, 97.3 ps at FF | clock script, run 2 parasitics |
+| Static IR drop | at most 3% per rail | 3.62% VDD, 3.75% VSS | sign-off run 2 |
+| Power | | 171.31 mW | sign-off run 2 |
+| Scan | 16 chains | 16 chains of 511 to 512 flops shift through | scan_shift |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, supply pins on M9 | sign-off run 2 |
 
 ## Layout of the repository
 
@@ -78,7 +88,7 @@ Verilator 5, Rumur (Debian package `rumur`, for `make model` only) and pytest (D
 |---|---|
 | `make test` | the test command that CI runs: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, `signoff run --early` on that database, and the floorplan and scan check |
 | `make place` | synthesis through detailed placement in build/flow |
-| `make gds` | the whole flow to `build/flow/6_final.odb` and `6_final.gds` (about three hours on this machine) |
+| `make gds` | the whole flow to `build/flow/6_final.odb` and `6_final.gds`, with the threshold-voltage ECO on the routed database as stage 5_3 (about three hours on this machine) |
 | `make bench` | the testbench on the RTL under `signoff` |
 | `make model` | the two Murphi models (outside CI) |
 | `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`make own-checks`); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
