@@ -46,33 +46,83 @@ proc faster_master {inst} {
 }
 
 set swapped {}
+proc record_swap {inst master} {
+  set name [$inst getName]
+  set original [[$inst getMaster] getName]
+  if {[dict exists $::swapped $name]} {
+    set original [lindex [dict get $::swapped $name] 0]
+  }
+  dict set ::swapped $name [list $original [$master getName]]
+  $inst swapMaster $master
+}
+
+# HOLD
+# The fast sessions named the cells on paths within the hold margin. Each goes to RVT, or failing
+# that LVT, where its output keeps the setup margin here, and setup swaps leave it alone.
+set slowed {}
+foreach file $::env(ECO_CANDIDATE_FILES) {
+  set in [open $file]
+  foreach line [split [read $in] \n] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    lassign $line name pin_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $slowed $name] ||
+        ![regexp {^(.*)_(SL|L)$} [[$inst getMaster] getName] -> base]} {
+      continue
+    }
+    set original [$inst getMaster]
+    foreach flavour {R L} {
+      set master [[ord::get_db] findMaster ${base}_$flavour]
+      if {$master eq "NULL" || $master eq $original || [$master getWidth] != [$original getWidth]} {
+        continue
+      }
+      $inst swapMaster $master
+      if {[get_property [sta::find_pin $pin_name] slack_max] >= $::env(ECO_SETUP_MARGIN_PS)} {
+        $inst swapMaster $original
+        record_swap $inst $master
+        dict set slowed $name 1
+        break
+      }
+      $inst swapMaster $original
+    }
+  }
+  close $in
+}
+puts "hold: [dict size $slowed] cells slowed"
+
+# SETUP
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::env(ECO_SETUP_MARGIN_PS)]
   if {![llength $paths]} {
     break
   }
-  set changed 0
+  # The paths are read out first, since a swap invalidates them.
+  set output_pins {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
+      if {[get_property $pin direction] eq "output" && [lsearch -exact $output_pins [get_full_name $pin]] < 0} {
+        lappend output_pins [get_full_name $pin]
       }
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [string match hold* [$inst getName]]} {
-        continue
-      }
-      set master [faster_master $inst]
-      if {$master ne ""} {
-        if {[dict exists $swapped [$inst getName]]} {
-          dict set swapped [$inst getName] [list [lindex [dict get $swapped [$inst getName]] 0] [$master getName]]
-        } else {
-          dict set swapped [$inst getName] [list [[$inst getMaster] getName] [$master getName]]
-        }
-        $inst swapMaster $master
-        incr changed
-      }
+    }
+  }
+  set changed 0
+  foreach pin_name $output_pins {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [string match hold* [$inst getName]] || [dict exists $slowed [$inst getName]]} {
+      continue
+    }
+    set master [faster_master $inst]
+    if {$master ne ""} {
+      record_swap $inst $master
+      incr changed
     }
   }
   puts [format "round %d: %d paths under %.0f ps, %d cells swapped" $round [llength $paths] \
@@ -81,6 +131,31 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     break
   }
 }
+
+# SLEW
+# A pin over its slew limit gets a faster driver.
+with_output_to_variable violators { report_check_types -max_slew -violators }
+set slew_fixes 0
+foreach line [split $violators \n] {
+  set pin [sta::find_pin [lindex $line 0]]
+  if {$pin eq "" || $pin eq "NULL" || [llength $line] < 4} {
+    continue
+  }
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $slowed [[$driver getInst] getName]]} {
+    continue
+  }
+  set master [faster_master [$driver getInst]]
+  if {$master ne ""} {
+    record_swap [$driver getInst] $master
+    incr slew_fixes
+  }
+}
+puts "slew: $slew_fixes drivers made faster"
 
 # REPORT
 report_slack $report "after the ECO"
@@ -94,4 +169,11 @@ set path_report [file rootname $::env(OUT_DB)].rpt
 report_checks -path_delay max -group_path_count 5 -format end >> $path_report
 puts [exec cat $path_report]
 
-write_stage_database
+# SWAP LIST
+# Extraction drops the router's patch wires, so this database is not written. The swaps are applied
+# to the routed database in a session of their own.
+set out [open [file rootname $::env(OUT_DB)]_swaps.txt w]
+dict for {name masters} $swapped {
+  puts $out "$name [lindex $masters 1]"
+}
+close $out

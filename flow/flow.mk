@@ -80,8 +80,10 @@ CLOCK_CLUSTER_DIAMETER ?= 30
 HOLD_MARGIN_PS ?= 10
 
 # ECO ON THE ROUTED DATABASE
-# Cells on paths within the margin at the slow corner take a faster threshold voltage, in place.
+# Cells on setup paths within the margin at the slow corner take a faster threshold voltage in
+# place, and cells on hold paths within the margin at the fast corner a slower one.
 ECO_SETUP_MARGIN_PS ?= 5
+ECO_HOLD_MARGIN_PS ?= 3
 ECO_ROUNDS ?= 5
 
 # ROUTING
@@ -134,7 +136,7 @@ CTS_SETTINGS = CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_DONT_
 GLOBAL_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER CLOCK_WIRE_LAYER REPAIR_DONT_USE \
   ROUTING_ADJUSTMENT_M2 ROUTING_ADJUSTMENT_M3 ROUTING_ADJUSTMENT_UPPER ROUTE_SETUP_MARGIN_PS HOLD_MARGIN_PS
 DETAILED_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER
-ECO_SETTINGS = ECO_SETUP_MARGIN_PS ECO_ROUNDS REPAIR_DONT_USE CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ECO_SETTINGS = ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_ROUNDS REPAIR_DONT_USE CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FINISH_SETTINGS = FILL_CELLS CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_DONT_USE
 TAP_CELL ?= TAPCELL_ASAP7_75t_L
 PORT_BUFFER_CELL ?= BUFx4_ASAP7_75t_L
@@ -240,7 +242,8 @@ $(FLOW_STAMPS)/5_2_route.stamp: $(FLOW_DIR)/5_1_global_route.odb flow-force
 	@$(STAMP) $@ $< flow/detailed_route.tcl flow/common.tcl $(call settings_of,$(DETAILED_ROUTE_SETTINGS))
 
 $(FLOW_STAMPS)/5_3_eco.stamp: $(FLOW_DIR)/5_2_route.odb flow-force
-	@$(STAMP) $@ $< flow/eco.tcl flow/common.tcl $(SDC_FILES) $(SLOW_LIBS) $(MACRO_LIBS) \
+	@$(STAMP) $@ $< flow/eco.sh flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl flow/common.tcl \
+	  $(SDC_FILES) constraints/harq_combiner_shift.sdc $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) \
 	  $(call settings_of,$(ECO_SETTINGS))
 
 $(FLOW_STAMPS)/6_final.stamp: $(FLOW_DIR)/5_3_eco.odb flow-force
@@ -299,7 +302,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_STAMPS)/5_2_route.stamp
 	$(call run_stage,5_1_global_route.odb,$(OPENROAD_CMD) flow/detailed_route.tcl)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_STAMPS)/5_3_eco.stamp
-	$(call run_stage,5_2_route.odb,$(OPENROAD_CMD) flow/eco.tcl)
+	$(call run_stage,5_2_route.odb,flow/eco.sh)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/6_final.stamp
 	$(call run_stage,5_3_eco.odb,$(OPENROAD_CMD) flow/finish.tcl)

@@ -97,9 +97,15 @@ Figures of tree 5 at the clock-tree stage, with placement parasitics (the table'
      61.5 ps at clkbuf_leaf_36_clk_regs/A
    clock_tree fast func: PASS (0 failed)
 
+Routed
+------
+
+On the routed database of sign-off run 4 with its parasitics, tree 5 gives 343.2 ps of insertion and
+65.7 ps of skew at SS (axi_clk 323.9 ps), 270.5 ps at TT and 232.7 ps at FF. Clock slew is 60.5 ps
+at one pin at SS, the output of the macro branch buffer clkbuf_macro_2, and at most 48.5 ps at the
+other corners. Run 2's tree read 360.7 ps and 117.7 ps at SS.
+
 Open
 ----
 
-- Tree 5 has not been routed when this is written. Its figures on extracted parasitics are in the
-  run table once sign-off run 3 has been read.
-- One leaf input reads 61.5 ps at SS with placement parasitics, against 60 ps.
+- Clock slew at clkbuf_macro_2/Y is 0.5 ps over the 60 ps limit at SS.

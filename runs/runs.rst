@@ -79,6 +79,26 @@ without the 4,643.8 um2 of macros.
      - 0 judged (24,208 in rules that stock blocks break)
      - 7,797.9
      - first_full_pass
+   * - sign-off run 3
+     - 778ba4c
+     - GDS, whole sign-off
+     - +5.0
+     - 0
+     - -1.4 ps (shift, FF)
+     - 0
+     - about 23,000 markers (ECO dropped patch wires)
+     - 7,737.1
+     - closure_run3
+   * - sign-off run 4
+     - 778ba4c
+     - GDS, whole sign-off
+     - +5.0
+     - 0
+     - -1.0 ps (shift, FF)
+     - 0
+     - 0 judged
+     - 7,737.1
+     - closure_run3
 
 Open points
 -----------

@@ -9,31 +9,30 @@ has its repetitions, and the decoder's CRC result can cancel it. Process state a
 occasion map sit in two single-port SRAMs, and software reaches the block over AXI4-Lite at half the
 core clock.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture is the routed database of sign-off run 1 (record "First full pass to GDS" in runs/): lane
+The picture is the routed database of sign-off runs 3 and 4, which share their routing (record "Grid,
+clock tree 5 and the routed ECO" in runs/), drawn by flow/layout_image.tcl: lane
 columns with mirrored macro pairs in the east, the ingest path in the west, the two single-port SRAMs
 in the southwest.
 
 ## Status
 
-The design is **not signed off**. The flow reaches GDS, and the whole `signoff` run 2 (record
-"First full pass to GDS" in runs/) passed 26 checks and failed two, ir and slack. The misses, and the
-own targets that are missed, stand in signoff/pending. RTL freeze is declared at 778ba4c, the last
-RTL change. The frozen outline, from that RTL's measured cell area (6,823.4 um2 of cells and
-4,643.8 um2 of macros) at 53%, is core 180.09 x 120.15 um (21,637.8 um2) and die 184.41 x 124.47 um
-(22,953.5 um2).
+The design is **not signed off**. The flow reaches GDS, and the whole `signoff` run 4 (record "Grid,
+clock tree 5 and the routed ECO" in runs/) passed 25 checks. It failed on one pin over the slew limit
+in each corner (electrical), a hold miss of 1.0 ps in shift mode (slack), and the pending row for IR
+drop, which passed and has since been removed. These misses, and the one own target that is missed,
+stand in signoff/pending. RTL freeze is declared at 778ba4c, the last RTL change. The frozen outline,
+from that RTL's measured cell area (6,823.4 um2 of cells and 4,643.8 um2 of macros) at 53%, is core
+180.09 x 120.15 um (21,637.8 um2) and die 184.41 x 124.47 um (22,953.5 um2).
 
 Open points, with their records in runs/:
 
-- Static IR drop is 3.62% on VDD and 3.75% on VSS in run 2, at the register-file macros. The straps
-  on M7 to M9 now stand at 10.8 um, which gave 1.94% and 2.10% on run 2's placement. The flow has not
-  been rerun to sign-off with them.
-- Setup misses by 0.4 ps inside the core and by 5.8 ps at the AXI ready outputs in run 2. The flow
-  now leaves 10 ps of margin for routing, keeps the ready registers' clock branches early and ends
-  with a threshold-voltage ECO on the routed database.
-- The own clock-tree script reads 360.7 ps of insertion at SS (limit 350 ps) and up to 117.7 ps of
-  clock slew (limit 60 ps) on run 2's parasitics.
+- Slew: _50444_/A reads 0.3317 ns at SS and _57391_/C 0.32 ns at FF, against 0.32 ns. The ECO stage
+  changes the driver's threshold voltage only where its own session reads a miss, and it read none.
+- Hold in shift mode at FF: -0.99 ps from axi_araddr[5] to request_address[5]_reg. The ECO's fast
+  session read that path above its 3 ps margin.
+- Clock slew is 60.5 ps at one macro branch buffer's output at SS (limit 60 ps).
 - Four banks are built although five come nearer 50,000 cells by the synthesis count alone (44,012,
   48,576 and 49,762 cells at three, four and five banks); four give the 18 macros of the
   specification and the nearer count as placed.
@@ -42,22 +41,22 @@ Open points, with their records in runs/:
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 888.9 ps | setup -0.4 ps (internal) and -5.8 ps (AXI ready outputs) at SS | sign-off run 2 |
-| Hold | no violation at any corner | +1.4 ps | sign-off run 2 |
-| Throughput | 1000 beats per 1000 cycles | 1000 | sign-off run 2, bench run `workload` |
-| Latency, ingest port to accumulator write | at most 9 cycles | 8 cycles | latency script, record reset_latency |
-| Cells | about 50,000 and 18 SRAM macros | 48,086 at synthesis, 56,751 standard cells routed without taps and fill, 18 macros | sign-off run 1 |
-| Starting utilisation | 53% | 53.00% at floorplan, 58.04% routed | first_full_pass |
-| Outline | 1.5:1 | core 180.09 x 120.15 um (1.499), die 184.41 x 124.47 um | sign-off run 2 |
-| SLVT share | at most 28% of cells | 16.20% | first_full_pass |
+| Clock | 888.9 ps | setup +5.0 ps, TNS 0, every mode and corner | sign-off run 4 |
+| Hold | no violation at any corner | -0.99 ps in shift mode at FF (one endpoint), met in func mode | sign-off run 4 |
+| Throughput | 1000 beats per 1000 cycles | 1000 | sign-off run 4, bench run `workload` |
+| Latency, ingest port to accumulator write | at most 9 cycles | 8 cycles | latency script, run 4 |
+| Cells | about 50,000 and 18 SRAM macros | 48,086 at synthesis, 55,679 standard cells routed without taps and fill, 18 macros | sign-off run 4, design figures |
+| Starting utilisation | 53% | 53.00% at floorplan, 57.76% routed | design figures, run 4 |
+| Outline | 1.5:1 | core 180.09 x 120.15 um (1.499), die 184.41 x 124.47 um | sign-off run 4 |
+| SLVT share | at most 28% of cells | 16.53% | design figures, run 4 |
 | Clock uncertainty, OCV | 27 ps setup, 8 ps hold, 5% | applied in every timing run | constraints |
-| Insertion delay | 350 ps (420 through the divider) | 360.7 ps at SS (axi_clk 329.6 ps) | clock script, run 2 parasitics |
-| Skew | 80 ps | 64.6 ps (clk), 6.5 ps (axi_clk) | clock script, run 2 parasitics |
-| Clock slew | 60 ps | 117.7 ps at SS, 97.3 ps at FF | clock script, run 2 parasitics |
-| Static IR drop | at most 3% per rail | 3.62% VDD, 3.75% VSS | sign-off run 2 |
-| Power | | 171.31 mW | sign-off run 2 |
-| Scan | 16 chains | 16 chains of 511 to 512 flops shift through | scan_shift |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, supply pins on M9 | sign-off run 2 |
+| Insertion delay | 350 ps (420 through the divider) | 343.2 ps at SS (axi_clk 323.9 ps) | clock script, run 4 parasitics |
+| Skew | 80 ps | 65.7 ps (clk), 3.7 ps (axi_clk) at SS | clock script, run 4 parasitics |
+| Clock slew | 60 ps | 60.5 ps at one pin at SS, at most 48.5 ps at TT and FF | clock script, run 4 parasitics |
+| Static IR drop | at most 3% per rail | 1.95% VDD, 2.10% VSS | sign-off run 4 |
+| Power | | 171.59 mW | sign-off run 4 |
+| Scan | 16 chains | 16 chains of 511 to 512 flops shift through | scan shift, run 4 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed (clock nets M4 to M7), supply pins on M9 | sign-off run 4 |
 
 ## Layout of the repository
 
@@ -88,7 +87,7 @@ Verilator 5, Rumur (Debian package `rumur`, for `make model` only) and pytest (D
 |---|---|
 | `make test` | the test command that CI runs: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, `signoff run --early` on that database, and the floorplan and scan check |
 | `make place` | synthesis through detailed placement in build/flow |
-| `make gds` | the whole flow to `build/flow/6_final.odb` and `6_final.gds`, with the threshold-voltage ECO on the routed database as stage 5_3 (about three hours on this machine) |
+| `make gds` | the whole flow to `build/flow/6_final.odb` and `6_final.gds`, with the threshold-voltage ECO on the routed database as stage 5_3 (flow/eco.sh) (about three hours on this machine) |
 | `make bench` | the testbench on the RTL under `signoff` |
 | `make model` | the two Murphi models (outside CI) |
 | `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`make own-checks`); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
