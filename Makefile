@@ -1,5 +1,6 @@
 CONFIG := signoff/harq_combiner.toml
 THREADS ?= 8
+FUNCTIONAL_JOBS ?= $(THREADS)
 NUM_BANKS ?= 4
 
 .PHONY: all test bench functional early model model-tests check-floorplan own-checks signoff clean
@@ -7,13 +8,14 @@ NUM_BANKS ?= 4
 all: gds
 
 include flow/flow.mk
+-include flow/handoff.mk eco/eco.mk
 
 # FUNCTIONAL CHECKS
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 functional:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/functional
+	signoff run $(CONFIG) -j $(FUNCTIONAL_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/functional
 
 model-tests:
 	/usr/bin/python3 -m pytest -q tests/model
@@ -44,7 +46,7 @@ own-checks:
 	$(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/6_final.odb $(OWN_DIR)/scan || failed="$$failed scan"; \
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/design_figures.py $(FLOW_DIR)/6_final.odb \
 	  || failed="$$failed figures"; \
-	THREADS=2 JOBS=4 scripts/clock_tree.sh $(FLOW_DIR)/6_final.odb $(OWN_DIR)/clock $(SIGNOFF_DIR)/parasitics \
+	THREADS=2 JOBS=4 SEQ_LIB_DIR=$(abspath $(TIMING_LIB_DIR)) scripts/clock_tree.sh $(FLOW_DIR)/6_final.odb $(OWN_DIR)/clock $(SIGNOFF_DIR)/parasitics \
 	  || failed="$$failed clock"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 

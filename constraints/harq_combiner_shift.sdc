@@ -5,6 +5,11 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Every pin of the clock tree is held to 60 ps, the target the tree is built to at the slow
+# corner. A slower edge adds insertion delay toward the far macros and eats the skew budget,
+# while the library's own limit of 320 ps would let it pass.
+set_max_transition 60 -clock_path [all_clocks]
+
 # The flow sets clock_tree_built once the tree exists and reads this file again.
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0

@@ -255,7 +255,11 @@ foreach inst [$block getInsts] {
       [string match clkbuf_trunk* $name] || $name eq "clkbuf_0_clk"} {
     continue
   }
+  # The tree builder's dummy loads drive nothing.
   set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL"} {
+    continue
+  }
   set slow_edge 0
   foreach iterm [$output_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -273,10 +277,53 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 puts "strong buffers for slow edges: $strong"
 
+# REPEATERS
+# Where a strong buffer still gives a far load a slow edge, the tree builder has spread its loads
+# over a long net (one reached 62.8 ps at a leaf buffer 90 um from its driver). The slow loads
+# then take a repeater halfway between the driver and their centre.
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_STRONG_BUFFER) || [string match clkdly* [$inst getName]]} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL"} {
+    continue
+  }
+  set slow {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $::env(CLOCK_REPEATER_SLEW_PS)} {
+        lappend slow $pin
+        lassign [pin_location $iterm] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+      }
+    }
+  }
+  if {![llength $slow]} {
+    continue
+  }
+  lassign [$inst getLocation] driver_x driver_y
+  set x [expr {([um $driver_x] + $x / [llength $slow]) / 2}]
+  set y [expr {([um $driver_y] + $y / [llength $slow]) / 2}]
+  insert_buffer -buffer_cell $::env(CLOCK_STRONG_BUFFER) -load_pins $slow -location [list $x $y] \
+    -buffer_name clkrep -net_name clknet_rep
+  puts [format "repeater for %d loads of %s at (%.1f, %.1f)" [llength $slow] [$inst getName] $x $y]
+  incr repeaters
+}
+estimate_parasitics -placement
+puts "repeaters for far loads: $repeaters"
+
 # MACRO BRANCHES
 # Each macro gets a branch of its own: a buffer beside its clock pins, fed from the nearest inner
 # buffer of the register tree that is early enough, and delayed to the registers' median arrival.
-set branch_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
+# A register file's two clock pins load the branch buffer with about 50 fF, on which a BUFx12
+# slewed at 60.5 ps at the slow corner after routing.
+set branch_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)]
 proc add_buffer {name master input x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
@@ -299,6 +346,9 @@ proc inner_buffers {net} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
     set inner 1
     foreach sink [$output getITerms] {
       if {[$sink isInputSignal] && ![string match BUF* [[[$sink getInst] getMaster] getName]]} {

@@ -8,6 +8,14 @@ proc read_libraries {} {
   }
 }
 
+# Sessions of the fast corner alone, as the sign-off times hold.
+proc read_fast_libraries {} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+
 proc read_stage_database {} {
   read_libraries
   read_db $::env(IN_DB)
@@ -28,4 +36,45 @@ proc write_stage_database {} {
 
 proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
+}
+
+# EXTRACTION
+# The technology LEF gives the cut layers no resistance. They take the platform's via resistances
+# (kohm in its setRC.tcl), so that the flow's extracted delays and slews match the sign-off's.
+proc extract_routed_parasitics {spef} {
+  set in [open $::env(PLATFORM_DIR)/setRC.tcl]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohm * 1000.0}]
+    }
+  }
+  close $in
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+}
+
+# Drivers of the nets whose input pins are over their slew limit. The kit gives output pins no
+# limit, and the sign-off reads none there, so a lowered design limit is judged at inputs only.
+proc slew_drivers {} {
+  with_output_to_variable violators { report_check_types -max_slew -violators }
+  set drivers {}
+  foreach line [split $violators \n] {
+    if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]]} {
+      continue
+    }
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin eq "" || $pin eq "NULL" || [sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[[$net getFirstOutput] getInst] getName]
+    if {[lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
 }

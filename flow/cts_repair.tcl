@@ -16,6 +16,9 @@ puts $report "before repair"
 report_corner_slack $report
 
 # REPAIR AT BOTH CORNERS
+# Slew and capacitance keep a margin here and after global routing, since routed wires come out
+# longer than the estimates. A scan-chain end across the block reached 0.33 ns after routing.
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -verbose
 
@@ -28,6 +31,8 @@ estimate_parasitics -placement
 # REPORT
 puts $report "after repair"
 report_corner_slack $report
+puts $report "max slew           [sta::max_slew_violation_count] violations"
+puts $report "max capacitance    [sta::max_capacitance_violation_count] violations"
 set buffers 0
 foreach inst [$block getInsts] {
   if {[string match clk* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {

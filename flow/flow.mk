@@ -20,9 +20,15 @@ kit_libs = $(foreach vt,$(2),\
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
-SLOW_LIBS = $(call kit_libs,SS,$(VT_LIST))
-FAST_LIBS = $(call kit_libs,FF,$(VT_LIST))
+  $(3)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+KIT_SLOW_LIBS = $(call kit_libs,SS,$(VT_LIST),$(LIB_DIR))
+# The ICG's clock arc holds only when "ENA + !ENA * SE", and with SE tied to 1 in shift mode OpenSTA
+# then passes no rising edge, which leaves every gated register unclocked. Timing stages read
+# copies of the sequential libraries without that condition, as the sign-off does.
+TIMING_LIB_DIR = $(FLOW_DIR)/lib
+SLOW_LIBS = $(call kit_libs,SS,$(VT_LIST),$(TIMING_LIB_DIR))
+FAST_LIBS = $(call kit_libs,FF,$(VT_LIST),$(TIMING_LIB_DIR))
+TIMING_SEQ_LIBS = $(filter $(TIMING_LIB_DIR)/%,$(SLOW_LIBS) $(FAST_LIBS) $(call kit_libs,TT,$(VT_LIST),$(TIMING_LIB_DIR)))
 FLOP_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 MACRO_NAMES = fakeregfile_128x64 fakeram7_64x28 fakeram7_64x21
 MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
@@ -41,7 +47,7 @@ ABC_LOAD_FF ?= 3.898
 
 # FLOORPLAN
 CORE_UTILIZATION ?= 53
-CORE_ASPECT_RATIO ?= 1.5
+DIE_ASPECT_RATIO ?= 1.5
 CORE_MARGIN ?= 2.16
 # Flattening names a synchroniser's second stage after the reset it drives.
 SCAN_EXCLUDE ?= u_clocks.divider_q_reg u_core_reset_sync.first_stage_reg core_reset_reg \
@@ -63,7 +69,11 @@ CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_SL
 CLOCK_BUFFERS ?= BUFx12_ASAP7_75t_SL
 CLOCK_GATE_CELL ?= ICGx3_ASAP7_75t_SL
 CLOCK_STRONG_BUFFER ?= BUFx24_ASAP7_75t_SL
+CLOCK_MACRO_BUFFER ?= BUFx24_ASAP7_75t_SL
 CLOCK_SLEW_TARGET_PS ?= 45
+# Loads of a strong buffer slower than this get a repeater, 5 ps under the constraints' 60 ps for
+# the routed wires.
+CLOCK_REPEATER_SLEW_PS ?= 55
 DIVIDER_REGISTER ?= u_clocks.divider_q_reg
 # Balancing after the tree: delay cells in front of the macro branches, the divider, the test
 # path and early leaves, in steps of about one cell's delay.
@@ -78,13 +88,21 @@ CLOCK_KEEP_EARLY ?= axi_awready_reg axi_arready_reg
 CLOCK_CLUSTER_SIZE ?= 16
 CLOCK_CLUSTER_DIAMETER ?= 30
 HOLD_MARGIN_PS ?= 10
+# Repair after the tree and after global routing aims this far under the slew and capacitance
+# limits (per cent), for the wires that detailed routing lengthens.
+SLEW_MARGIN_PCT ?= 20
+CAP_MARGIN_PCT ?= 20
 
-# ECO ON THE ROUTED DATABASE
+# TIMING REPAIR ON THE ROUTED DATABASE
 # Cells on setup paths within the margin at the slow corner take a faster threshold voltage in
-# place, and cells on hold paths within the margin at the fast corner a slower one.
-ECO_SETUP_MARGIN_PS ?= 5
-ECO_HOLD_MARGIN_PS ?= 3
-ECO_ROUNDS ?= 5
+# place, and cells on hold paths within the margin at the fast corner a slower one. Drivers of
+# pins within the slew margin of their limit take a faster one too.
+ROUTE_REPAIR_SETUP_MARGIN_PS ?= 5
+ROUTE_REPAIR_HOLD_MARGIN_PS ?= 5
+ROUTE_REPAIR_SLEW_MARGIN_PS ?= 20
+# The kit's default_max_transition, which the sign-off holds every data pin to.
+LIBRARY_SLEW_LIMIT_PS ?= 320
+ROUTE_REPAIR_ROUNDS ?= 5
 
 # ROUTING
 MIN_ROUTING_LAYER ?= M2
@@ -118,7 +136,7 @@ ROUTE_SETUP_MARGIN_PS ?= 10
 SYNTH_SETTINGS = NUM_BANKS VT_LIST CLOCK_PERIOD_PS DONT_USE_CELLS TIEHI_CELL TIELO_CELL \
   BUFFER_CELL ABC_DRIVER_CELL ABC_LOAD_FF
 SCAN_REPLACE_SETTINGS = SCAN_EXCLUDE
-FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN
+FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN
 PINS_SETTINGS = PIN_LAYERS_WEST PIN_LAYERS_EAST PIN_LAYERS_SOUTH
 MACROS_SETTINGS = NUM_BANKS PIN_CHANNEL MACRO_HALO
 PDN_SETTINGS = TOP_SUPPLY_LAYER PDN_UPPER_PITCH
@@ -128,22 +146,24 @@ GLOBAL_PLACE_SETTINGS = PLACE_DENSITY REPAIR_DONT_USE CLOCK_WIRE_LAYER MIN_ROUTI
 SCAN_STITCH_SETTINGS = SCAN_CHAINS SCAN_EXCLUDE
 PLACE_SETTINGS = REPAIR_DONT_USE CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   SETUP_MARGIN_PS PORT_BUFFER_CELL
-CLOCK_TREE_SETTINGS = CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_GATE_CELL CLOCK_STRONG_BUFFER CLOCK_SLEW_TARGET_PS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER DIVIDER_REGISTER \
+CLOCK_TREE_SETTINGS = CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_GATE_CELL CLOCK_STRONG_BUFFER CLOCK_MACRO_BUFFER CLOCK_SLEW_TARGET_PS CLOCK_REPEATER_SLEW_PS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER DIVIDER_REGISTER \
   CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP_PS CLOCK_DELAY_LIMIT CLOCK_EARLY_WINDOW_PS CLOCK_LATE_WINDOW_PS CLOCK_REMOVAL_WINDOW_PS CLOCK_BRANCH_HEADROOM_PS CLOCK_KEEP_EARLY \
   CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_DONT_USE
 CTS_SETTINGS = CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_DONT_USE ROUTE_SETUP_MARGIN_PS \
-  HOLD_MARGIN_PS
+  HOLD_MARGIN_PS SLEW_MARGIN_PCT CAP_MARGIN_PCT
 GLOBAL_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER CLOCK_WIRE_LAYER REPAIR_DONT_USE \
-  ROUTING_ADJUSTMENT_M2 ROUTING_ADJUSTMENT_M3 ROUTING_ADJUSTMENT_UPPER ROUTE_SETUP_MARGIN_PS HOLD_MARGIN_PS
+  ROUTING_ADJUSTMENT_M2 ROUTING_ADJUSTMENT_M3 ROUTING_ADJUSTMENT_UPPER ROUTE_SETUP_MARGIN_PS HOLD_MARGIN_PS \
+  SLEW_MARGIN_PCT CAP_MARGIN_PCT
 DETAILED_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER
-ECO_SETTINGS = ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_ROUNDS REPAIR_DONT_USE CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ROUTE_REPAIR_SETTINGS = ROUTE_REPAIR_SETUP_MARGIN_PS ROUTE_REPAIR_HOLD_MARGIN_PS ROUTE_REPAIR_SLEW_MARGIN_PS LIBRARY_SLEW_LIMIT_PS \
+  ROUTE_REPAIR_ROUNDS REPAIR_DONT_USE CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FINISH_SETTINGS = FILL_CELLS CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_DONT_USE
 TAP_CELL ?= TAPCELL_ASAP7_75t_L
 PORT_BUFFER_CELL ?= BUFx4_ASAP7_75t_L
 ALL_SETTINGS = $(sort $(SYNTH_SETTINGS) $(SCAN_REPLACE_SETTINGS) $(FLOORPLAN_SETTINGS) \
   $(PINS_SETTINGS) $(MACROS_SETTINGS) $(PDN_SETTINGS) $(TAPS_SETTINGS) $(GLOBAL_PLACE_SETTINGS) \
   $(SCAN_STITCH_SETTINGS) $(PLACE_SETTINGS) $(CLOCK_TREE_SETTINGS) $(CTS_SETTINGS) $(GLOBAL_ROUTE_SETTINGS) \
-  $(ECO_SETTINGS) $(FINISH_SETTINGS))
+  $(ROUTE_REPAIR_SETTINGS) $(FINISH_SETTINGS))
 settings_of = $(foreach name,$(1),--set "$(name)=$($(name))")
 
 # ENVIRONMENT OF EVERY STAGE
@@ -162,7 +182,7 @@ OPENROAD_CMD = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 FLOW_STAMPS = $(FLOW_DIR)/stamps
 
-.PHONY: synth floorplan pins macros pdn taps global-place scan-stitch place clock-tree cts global-route route eco final gds ci-place clean-flow
+.PHONY: synth floorplan pins macros pdn taps global-place scan-stitch place clock-tree cts global-route route route-repair final gds ci-place clean-flow
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_2_floorplan.odb
 pins: $(FLOW_DIR)/2_3_pins.odb
@@ -176,7 +196,7 @@ clock-tree: $(FLOW_DIR)/4_1_clock_tree.odb
 cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_1_global_route.odb
 route: $(FLOW_DIR)/5_2_route.odb
-eco: $(FLOW_DIR)/5_3_eco.odb
+route-repair: $(FLOW_DIR)/5_3_route_repair.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 ci-place: $(FLOW_DIR)/3_2_scan_stitch.odb
@@ -185,13 +205,19 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 .PHONY: flow-force
-flow-force:
+flow-force: $(TIMING_SEQ_LIBS)
+
+$(TIMING_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@.tmp
+	@test $$(grep -c 'when : "(ENA)' $<) -gt 0 && ! grep -q 'when : "(ENA)' $@.tmp
+	@mv $@.tmp $@
 
 # STAMPS
 # A stamp is rewritten only when the content of its stage's inputs changes, so a new date alone
 # never runs a stage again.
 $(FLOW_STAMPS)/1_synth.stamp: flow-force
-	@$(STAMP) $@ flow/synth.tcl $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS) \
+	@$(STAMP) $@ flow/synth.tcl $(RTL_FILES) $(KIT_SLOW_LIBS) $(MACRO_LIBS) \
 	  $(FLOW_HOME)/scripts/abc_speed.script \
 	  $(call settings_of,$(SYNTH_SETTINGS))
 
@@ -231,7 +257,8 @@ $(FLOW_STAMPS)/4_1_clock_tree.stamp: $(FLOW_DIR)/3_place.odb flow-force
 	  $(FAST_LIBS) $(MACRO_LIBS) $(call settings_of,$(CLOCK_TREE_SETTINGS))
 
 $(FLOW_STAMPS)/4_cts.stamp: $(FLOW_DIR)/4_1_clock_tree.odb flow-force
-	@$(STAMP) $@ $< flow/cts_repair.tcl flow/common.tcl flow/corners.tcl $(SDC_FILES) $(SLOW_LIBS) \
+	@$(STAMP) $@ $< flow/cts_repair.tcl flow/shift_hold.tcl flow/common.tcl flow/corners.tcl $(SDC_FILES) \
+	  constraints/harq_combiner_shift.sdc $(SLOW_LIBS) \
 	  $(FAST_LIBS) $(MACRO_LIBS) $(call settings_of,$(CTS_SETTINGS))
 
 $(FLOW_STAMPS)/5_1_global_route.stamp: $(FLOW_DIR)/4_cts.odb flow-force
@@ -241,12 +268,13 @@ $(FLOW_STAMPS)/5_1_global_route.stamp: $(FLOW_DIR)/4_cts.odb flow-force
 $(FLOW_STAMPS)/5_2_route.stamp: $(FLOW_DIR)/5_1_global_route.odb flow-force
 	@$(STAMP) $@ $< flow/detailed_route.tcl flow/common.tcl $(call settings_of,$(DETAILED_ROUTE_SETTINGS))
 
-$(FLOW_STAMPS)/5_3_eco.stamp: $(FLOW_DIR)/5_2_route.odb flow-force
-	@$(STAMP) $@ $< flow/eco.sh flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl flow/common.tcl \
-	  $(SDC_FILES) constraints/harq_combiner_shift.sdc $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) \
-	  $(call settings_of,$(ECO_SETTINGS))
+$(FLOW_STAMPS)/5_3_route_repair.stamp: $(FLOW_DIR)/5_2_route.odb flow-force
+	@$(STAMP) $@ $< flow/route_repair.sh flow/route_repair.tcl flow/route_repair_fast.tcl \
+	  flow/route_repair_apply.tcl flow/common.tcl $(SDC_FILES) constraints/harq_combiner_shift.sdc \
+	  $(PLATFORM_DIR)/setRC.tcl $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) \
+	  $(call settings_of,$(ROUTE_REPAIR_SETTINGS))
 
-$(FLOW_STAMPS)/6_final.stamp: $(FLOW_DIR)/5_3_eco.odb flow-force
+$(FLOW_STAMPS)/6_final.stamp: $(FLOW_DIR)/5_3_route_repair.odb flow-force
 	@$(STAMP) $@ $< flow/finish.tcl flow/common.tcl flow/corners.tcl $(SDC_FILES) $(SLOW_LIBS) \
 	  $(FAST_LIBS) $(MACRO_LIBS) $(call settings_of,$(FINISH_SETTINGS))
 
@@ -256,7 +284,7 @@ $(FLOW_STAMPS)/6_final_gds.stamp: $(FLOW_DIR)/6_final.odb flow-force
 
 # STAGES
 $(FLOW_DIR)/1_synth.v: $(FLOW_STAMPS)/1_synth.stamp
-	@echo "$(notdir $@)"; $(FLOW_ENV) $(YOSYS) -c flow/synth.tcl > $(FLOW_DIR)/1_synth.log 2>&1 \
+	@echo "$(notdir $@)"; $(FLOW_ENV) SLOW_LIBS="$(KIT_SLOW_LIBS)" $(YOSYS) -c flow/synth.tcl > $(FLOW_DIR)/1_synth.log 2>&1 \
 	  || { tail -40 $(FLOW_DIR)/1_synth.log; exit 1; }
 
 $(FLOW_DIR)/2_1_scan_replace.odb: $(FLOW_STAMPS)/2_1_scan_replace.stamp
@@ -293,7 +321,7 @@ $(FLOW_DIR)/4_1_clock_tree.odb: $(FLOW_STAMPS)/4_1_clock_tree.stamp
 	$(call run_stage,3_place.odb,$(OPENROAD_CMD) flow/clock_tree.tcl)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_STAMPS)/4_cts.stamp
-	$(call run_stage,4_1_clock_tree.odb,$(OPENROAD_CMD) flow/cts_repair.tcl)
+	$(call run_stage,4_1_clock_tree.odb,sh -c '$(OPENROAD_CMD) flow/cts_repair.tcl && $(OPENROAD_CMD) flow/shift_hold.tcl')
 
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_STAMPS)/5_1_global_route.stamp
 	$(call run_stage,4_cts.odb,$(OPENROAD_CMD) flow/global_route.tcl)
@@ -301,11 +329,11 @@ $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_STAMPS)/5_1_global_route.stamp
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_STAMPS)/5_2_route.stamp
 	$(call run_stage,5_1_global_route.odb,$(OPENROAD_CMD) flow/detailed_route.tcl)
 
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_STAMPS)/5_3_eco.stamp
-	$(call run_stage,5_2_route.odb,flow/eco.sh)
+$(FLOW_DIR)/5_3_route_repair.odb: $(FLOW_STAMPS)/5_3_route_repair.stamp
+	$(call run_stage,5_2_route.odb,flow/route_repair.sh)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/6_final.stamp
-	$(call run_stage,5_3_eco.odb,$(OPENROAD_CMD) flow/finish.tcl)
+	$(call run_stage,5_3_route_repair.odb,$(OPENROAD_CMD) flow/finish.tcl)
 
 # The technology file finds its LEFs relative to the DEF's folder, so it is written there.
 $(FLOW_DIR)/6_final.gds: $(FLOW_STAMPS)/6_final_gds.stamp

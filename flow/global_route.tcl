@@ -26,7 +26,7 @@ puts $report "after global routing"
 report_corner_slack $report
 
 # REPAIR ON ROUTED PARASITICS
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 global_route -start_incremental
 detailed_placement -max_displacement {50 40}
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -1,9 +1,9 @@
-Grid, clock tree 5 and the routed ECO
-=====================================
+Grid, clock tree 5 and the routed timing repair
+===============================================
 
 Sign-off runs 3 and 4 read the frozen RTL (778ba4c) through the flow of this commit: the M7 to M9
 straps at 10.8 um, clock tree 5 (record "Clock tree at 888.9 ps"), 10 ps of setup margin for routing,
-and the ECO stage 5_3 on the routed database. Detailed routing ran with 12 threads.
+and the timing repair stage 5_3 on the routed database. Detailed routing ran with 12 threads.
 
 .. list-table::
    :header-rows: 1
@@ -16,14 +16,14 @@ and the ECO stage 5_3 on the routed database. Detailed routing ran with 12 threa
      - no overflow, 29.1% of the resources, 545,796 um
    * - Detailed routing (5_2)
      - violations 17,981, 2,575, 2,146, 93, 12, 8, 8, 0 over eight passes, 105 minutes
-   * - ECO (5_3)
+   * - Routed repair (5_3)
      - setup at SS on extracted parasitics from -5.7 ps to +8.0 ps by 17 faster cells, and three
        input buffers slowed for hold in shift mode
 
 Run 3
 -----
 
-The first ECO stage wrote its database after extraction, which drops the router's patch wires, as
+The first routed repair stage wrote its database after extraction, which drops the router's patch wires, as
 the finish stage had done in run 1. The sign-off then found them missing again:
 
 .. code-block:: text
@@ -46,7 +46,7 @@ read_response_reg through its input buffer, whose LVT cell became RVT.
 Run 4
 -----
 
-Run 4 read the same routed design with the corrected ECO stage. It ended SIGNOFF FAIL with 25
+Run 4 read the same routed design with the corrected routed repair stage. It ended SIGNOFF FAIL with 25
 checks passed:
 
 .. code-block:: text
@@ -62,7 +62,7 @@ checks passed:
 
 The ir row of the pending list was removed after this run, so ir no longer fails. The remaining misses
 are one slew pin in each corner, 12 ps over at SS, and a hold miss of 1 ps in shift mode on an AXI
-address input. The ECO's own sessions read neither: its slow session found no pin over the slew limit,
+address input. The routed repair's own sessions read neither: its slow session found no pin over the slew limit,
 and its fast session in shift mode put that input path above its 3 ps hold margin. Their extraction
 and the sign-off's differ by those few picoseconds. A wider hold margin and a slew check against
 the sign-off's reading were not tried.

@@ -86,7 +86,7 @@ without the 4,643.8 um2 of macros.
      - 0
      - -1.4 ps (shift, FF)
      - 0
-     - about 23,000 markers (ECO dropped patch wires)
+     - about 23,000 markers (routed repair dropped patch wires)
      - 7,737.1
      - closure_run3
    * - sign-off run 4

@@ -80,12 +80,13 @@ if (fp_core.xMin(), fp_core.yMin(), fp_core.xMax(), fp_core.yMax()) != \
     problems.append("the placed core differs from the floorplan's")
 check("utilisation", problems)
 
-# ASPECT RATIO
-ratio = core.dx() / core.dy()
-target = float(flow["CORE_ASPECT_RATIO"])
-check("aspect ratio", [] if abs(ratio - target) <= 0.02 else
-      [f"core is {um(core.dx()):.2f} x {um(core.dy()):.2f} um, ratio {ratio:.3f}, "
-       f"target {target} +- 0.02"])
+# OUTLINE
+# The die is the outline that chip integration sees, so the ratio is held on the die.
+ratio = die.dx() / die.dy()
+target = float(flow["DIE_ASPECT_RATIO"])
+check("die aspect ratio", [] if abs(ratio - target) <= 0.0005 else
+      [f"die is {um(die.dx()):.3f} x {um(die.dy()):.3f} um, ratio {ratio:.4f}, "
+       f"target {target} +- 0.0005"])
 
 # MACROS
 problems = []

@@ -18,7 +18,6 @@ set macro_names [setting MACRO_NAMES "fakeregfile_128x64 fakeram7_64x28 fakeram7
 set latency_limit [setting LATENCY_LIMIT_PS 350]
 set divided_limit [setting DIVIDED_LATENCY_LIMIT_PS 420]
 set skew_limit [setting SKEW_LIMIT_PS 80]
-set slew_limit [setting SLEW_LIMIT_PS 60]
 set divided_clocks [setting DIVIDED_CLOCKS axi_clk]
 
 set lines {}
@@ -55,12 +54,17 @@ proc read_corner_libraries {} {
   set letters [dict get {slow SS typical TT fast FF} $::corner]
   set lib_dir $::platform/lib/NLDM
   source $::platform/liberty_suppressions.tcl
+  # The flow's copies of the sequential libraries let the clock through a gate whose SE is tied.
+  set seq_dir [setting SEQ_LIB_DIR ""]
+  if {$seq_dir eq ""} {
+    error "SEQ_LIB_DIR is not set: the flow's sequential libraries are needed"
+  }
   foreach vt $::vt_list {
     foreach name [list AO_${vt}_${letters}_nldm_211120.lib.gz INVBUF_${vt}_${letters}_nldm_220122.lib.gz \
-                    OA_${vt}_${letters}_nldm_211120.lib.gz SIMPLE_${vt}_${letters}_nldm_211120.lib.gz \
-                    SEQ_${vt}_${letters}_nldm_220123.lib] {
+                    OA_${vt}_${letters}_nldm_211120.lib.gz SIMPLE_${vt}_${letters}_nldm_211120.lib.gz] {
       read_liberty $lib_dir/asap7sc7p5t_$name
     }
+    read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_${letters}_nldm_220123.lib
   }
   # The macros have a typical view only, which every corner reads.
   foreach macro $::macro_names {
@@ -114,6 +118,12 @@ proc measure {} {
   set sdc $::root/constraints/harq_combiner_$::mode.sdc
   if {![file isfile $sdc]} {
     error "no constraints for mode $::mode"
+  }
+  set in [open $sdc]
+  set text [read $in]
+  close $in
+  if {![regexp {set_max_transition\s+(\S+)\s+-clock_path} $text -> ::slew_limit]} {
+    error "the $::mode constraints set no clock-path slew limit"
   }
 
   # DESIGN AND CONSTRAINTS

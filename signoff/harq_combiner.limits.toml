@@ -104,3 +104,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 1000
+
+# OUTLINE
+# The outline fixed at RTL freeze: 53% starting utilisation of the frozen RTL's cells and macros
+# (11,467.2 um2), in a 1.5:1 die.
+[[goal]]
+figure = "die_area_um2"
+max = 22954

@@ -6,11 +6,9 @@ set block [ord::get_db_block]
 set start [clock seconds]
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 # Timing sees the extracted parasitics only once they are read back.
 set spef [file rootname $::env(OUT_DB)].spef
-write_spef $spef
+extract_routed_parasitics $spef
 read_spef $spef
 
 # A session with both corners mixes the AXI clock's generated latency between them, so this one
@@ -20,7 +18,7 @@ proc report_slack {report title} {
     [sta::total_negative_slack -max]]
 }
 set report [open [file rootname $::env(OUT_DB)].rpt w]
-report_slack $report "before the ECO"
+report_slack $report "before repair"
 
 # THRESHOLD VOLTAGE SWAPS
 # Cells on the slow corner's failing paths move to the next faster threshold voltage. The flavours
@@ -60,13 +58,18 @@ proc record_swap {inst master} {
 # The fast sessions named the cells on paths within the hold margin. Each goes to RVT, or failing
 # that LVT, where its output keeps the setup margin here, and setup swaps leave it alone.
 set slowed {}
-foreach file $::env(ECO_CANDIDATE_FILES) {
+set fast_slew_drivers {}
+foreach file $::env(REPAIR_CANDIDATE_FILES) {
   set in [open $file]
   foreach line [split [read $in] \n] {
-    if {[llength $line] != 2} {
+    if {[lindex $line 0] eq "slew"} {
+      lappend fast_slew_drivers [lindex $line 1]
       continue
     }
-    lassign $line name pin_name
+    if {[llength $line] != 3} {
+      continue
+    }
+    lassign $line kind name pin_name
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [dict exists $slowed $name] ||
         ![regexp {^(.*)_(SL|L)$} [[$inst getMaster] getName] -> base]} {
@@ -79,7 +82,7 @@ foreach file $::env(ECO_CANDIDATE_FILES) {
         continue
       }
       $inst swapMaster $master
-      if {[get_property [sta::find_pin $pin_name] slack_max] >= $::env(ECO_SETUP_MARGIN_PS)} {
+      if {[get_property [sta::find_pin $pin_name] slack_max] >= $::env(ROUTE_REPAIR_SETUP_MARGIN_PS)} {
         $inst swapMaster $original
         record_swap $inst $master
         dict set slowed $name 1
@@ -93,9 +96,9 @@ foreach file $::env(ECO_CANDIDATE_FILES) {
 puts "hold: [dict size $slowed] cells slowed"
 
 # SETUP
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $::env(ECO_SETUP_MARGIN_PS)]
+    -slack_max $::env(ROUTE_REPAIR_SETUP_MARGIN_PS)]
   if {![llength $paths]} {
     break
   }
@@ -126,39 +129,38 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
   }
   puts [format "round %d: %d paths under %.0f ps, %d cells swapped" $round [llength $paths] \
-    $::env(ECO_SETUP_MARGIN_PS) $changed]
+    $::env(ROUTE_REPAIR_SETUP_MARGIN_PS) $changed]
   if {!$changed} {
     break
   }
 }
 
 # SLEW
-# A pin over its slew limit gets a faster driver.
-with_output_to_variable violators { report_check_types -max_slew -violators }
+# Drivers of pins within the margin of the slew limit, here at the slow corner and in the fast
+# sessions, get a faster threshold voltage. Hold cells that were just slowed keep theirs.
+set_max_transition [expr {$::env(LIBRARY_SLEW_LIMIT_PS) - $::env(ROUTE_REPAIR_SLEW_MARGIN_PS)}] \
+  [current_design]
 set slew_fixes 0
-foreach line [split $violators \n] {
-  set pin [sta::find_pin [lindex $line 0]]
-  if {$pin eq "" || $pin eq "NULL" || [llength $line] < 4} {
+set slew_left {}
+foreach name [lsort -unique [concat [slew_drivers] $fast_slew_drivers]] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [dict exists $slowed $name]} {
+    lappend slew_left $name
     continue
   }
-  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-  if {$net eq "NULL"} {
+  set master [faster_master $inst]
+  if {$master eq ""} {
+    lappend slew_left $name
     continue
   }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [dict exists $slowed [[$driver getInst] getName]]} {
-    continue
-  }
-  set master [faster_master [$driver getInst]]
-  if {$master ne ""} {
-    record_swap [$driver getInst] $master
-    incr slew_fixes
-  }
+  record_swap $inst $master
+  incr slew_fixes
 }
-puts "slew: $slew_fixes drivers made faster"
+puts "slew: $slew_fixes drivers made faster, [llength $slew_left] left as they are: $slew_left"
 
 # REPORT
-report_slack $report "after the ECO"
+report_slack $report "after repair"
+puts $report "slew drivers left  [llength $slew_left] $slew_left"
 puts $report "cells swapped      [dict size $swapped]"
 dict for {name masters} $swapped {
   puts $report "  $name [lindex $masters 0] -> [lindex $masters 1]"

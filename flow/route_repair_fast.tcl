@@ -1,28 +1,22 @@
 source flow/common.tcl
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
-}
+read_fast_libraries
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_sdc $::env(REPAIR_SDC)
 set block [ord::get_db_block]
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $::env(ECO_CANDIDATES).spef
-write_spef $spef
+set spef $::env(REPAIR_CANDIDATES).spef
+extract_routed_parasitics $spef
 read_spef $spef
 
 # HOLD CANDIDATES
 # This session has the fast corner alone and one mode, as the sign-off times them. It only names the
 # cells on paths within the hold margin. The slow session decides which of them may be slowed.
 set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-  -slack_max $::env(ECO_HOLD_MARGIN_PS)]
+  -slack_max $::env(ROUTE_REPAIR_HOLD_MARGIN_PS)]
 set candidates {}
-set candidate_pins {}
+set out [open $::env(REPAIR_CANDIDATES) w]
 foreach path $paths {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -33,15 +27,21 @@ foreach path $paths {
     if {$inst ne "NULL" && ![string match *DF* [[$inst getMaster] getName]] &&
         ![sta::is_clock $pin] && [lsearch -exact $candidates [$inst getName]] < 0} {
       lappend candidates [$inst getName]
-      lappend candidate_pins [get_full_name $pin]
+      puts $out [list hold [$inst getName] [get_full_name $pin]]
     }
   }
 }
-set out [open $::env(ECO_CANDIDATES) w]
-foreach name $candidates pin $candidate_pins {
-  puts $out [list $name $pin]
+puts [format "%s: %d paths within %s ps of hold, worst %.1f ps, %d candidate cells" \
+  [file tail $::env(REPAIR_SDC)] [llength $paths] $::env(ROUTE_REPAIR_HOLD_MARGIN_PS) \
+  [sta::worst_slack -min] [llength $candidates]]
+
+# SLEW CANDIDATES
+# The limit is lowered by the margin for this session only, so that pins close to it are listed.
+set_max_transition [expr {$::env(LIBRARY_SLEW_LIMIT_PS) - $::env(ROUTE_REPAIR_SLEW_MARGIN_PS)}] \
+  [current_design]
+set drivers [slew_drivers]
+foreach driver $drivers {
+  puts $out [list slew $driver]
 }
 close $out
-puts [format "%s: %d paths within %s ps of hold, worst %.1f ps, %d candidate cells" \
-  [file tail $::env(ECO_SDC)] [llength $paths] $::env(ECO_HOLD_MARGIN_PS) [sta::worst_slack -min] \
-  [llength $candidates]]
+puts "[llength $drivers] drivers of pins within $::env(ROUTE_REPAIR_SLEW_MARGIN_PS) ps of the slew limit"
