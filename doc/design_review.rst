@@ -174,3 +174,99 @@ covers it.
      - None yet. The path met timing at the trial placement with 5 ps to spare, and is watched at
        each later stage.
      - trial placement
+
+Repetition weighting
+--------------------
+
+The late change was reviewed against the requirements' ECO section, using only the specification and
+*Interface of the HARQ combiner slice*. Cases were worked from the ingest port, through the pipeline
+and its bypass, and from the sign-off side (constraints, scan, placement and equivalence).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 23
+     - The change says how the ECO is built but not how it is signed off. If the ECO's equivalence
+       reference is the frozen synthesized netlist, a beat with ``in_rsvd`` at 1 and an LLR of +3
+       loads +2 into an RD LLR register of the ECO netlist and +3 in the reference, so the proof
+       fails on all 192 bits of those registers. Nothing says which parts of the frozen database
+       must stay unchanged. A check that holds every start cell in place fails once the new cells
+       push one aside, and with no check at all a moved macro goes unseen.
+     - medium
+     - The Delivery section states that the ECO configuration includes the frozen block's limits
+       unchanged, that make synthesizes the patched copy as the equivalence reference and proves the
+       ECO netlist against the patched RTL, and that the ECO starts from the frozen database with
+       ports, pins, pin order and outline kept. The 18 macros' positions and orientations are
+       compared with the frozen database.
+     - ECO sign-off (equiv, rtl, frozen), floorplan and scan target check on the ECO database
+       (planned)
+   * - 24
+     - ``in_rsvd`` is listed as unread at freeze, and the change gives it four flops at the port but
+       no constraint. If the ECO reuses the frozen constraints, the two pins have no input delay, so
+       sign-off takes them as asynchronous inputs and the new pin-to-register paths meet no budget.
+     - medium
+     - State that in the ECO configuration ``in_rsvd`` is an ingest input like ``in_llr``. It gets
+       an input buffer at the pin, keeps the 445 ps input delay in func (417 ps inside) and 4 ns in
+       shift, and is taken off the list of unread inputs. The premise of pins without input delay
+       does not hold, because the frozen constraints already give ``in_rsvd`` these delays through
+       their ``in_*`` pattern in func and their rule for all inputs in shift, so the ECO keeps both
+       constraint files unchanged.
+     - ECO sign-off (constrained, crossings, electrical, sdc, structure)
+   * - 25
+     - The scan plan has 7,892 flops in 16 chains, 493 to 494 a chain, with only the reset
+       synchronisers and the divider outside them. The change adds 18 flops and gives no rule for
+       their scan or reset. An ECO that adds plain flops, or scan flops with the scan input tied,
+       leaves 18 flops outside every chain and breaks full scan.
+     - medium
+     - The 18 flops are scan flops without reset. The ECO script stitches them into the nearest
+       chains, at most two to a chain, which gives 493 to 496 flops a chain and about 5.0 us a shift
+       at 100 MHz. No reset is needed because every use of the bits is qualified by a beat valid
+       that ``rst_n`` clears.
+     - scan shift simulation through every chain on the ECO netlist (planned), four-state reset
+       simulation on the ECO netlist (planned), floorplan and scan target check on the ECO database
+       (planned)
+   * - 26
+     - The ECO provision keeps room in the middle band for about twenty flops. The stage table puts
+       10 of the 18 in the ingest front (4 in the skid buffer and port register, 2 each in LK, AG
+       and TX), which is in the west part. The 417 ps ingest budget assumes ingest inputs registered
+       next to their pins. Port flops placed in the reserved room beside column 0 sit at least 45 um
+       from the west edge, on a column leaf of the clock tree rather than the one the other port
+       registers use.
+     - low
+     - Place the four port flops beside the ``in_rsvd`` pins and clock them from the leaf of the
+       neighbouring port registers. The LK, AG and TX flops go beside their stage registers. Only
+       the eight RA flops and the 32 lanes' select and increment go to the middle band.
+     - ECO sign-off (clocks at the port registers, slack), ECO placement run record (planned)
+   * - 27
+     - The text says the weighted values stay within plus and minus 16 and that each lane needs an
+       increment of at most five bits. At a shift of 0, +31 stays +31. At a shift of 1, +31 floors
+       to +15 and the increment gives +16, which a five-bit signed increment wraps to -16, so the
+       LLR is added with the wrong sign.
+     - low
+     - State that the weighted LLR is six bits signed (up to 31 at a shift of 0, 16 at 1 and 8 at 2)
+       and that the increment is carried in six bits.
+     - weight bench run with plus and minus 31 and -32 at every ``in_rsvd`` value (planned)
+   * - 28
+     - The interface says only that the frozen block does not read ``in_rsvd``. A source built to
+       that text may tie the pins to 3. After the ECO, every repetition from that source enters at a
+       quarter of its weight although the source has not changed.
+     - low
+     - The interface marks ``in_rsvd`` as reserved in both configurations, driven 0 where no weight
+       is meant and held with the rest of the beat while ``in_ready`` is 0.
+     - bench runs with ``in_rsvd`` at 0 on the ECO netlist (planned)
+
+The following were found sound. The rounding rule and its two's-complement form agree for every
+input from -32 to +31 at both shifts, and are symmetric in sign. The -32 limit makes no difference
+at a shift of 1 or 2, and saturation at plus and minus 127 stays symmetric with weighted adds. Value
+3 reads as 2, the smallest weight. First writes store the weighted value, also a weighted 0, and
+zero the other lanes. Beats to one word one and two cycles apart, straddling beats and beats that
+wrap at the region's end all combine as in sequential order, because only weighted values reach RD.
+Cancel and re-arm with weighted beats in flight behave as in the frozen block. The AC step and the
+latency of 8 cycles are unchanged, and the RA to RD path gains only a select and an increment inside
+one column.

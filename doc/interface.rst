@@ -135,11 +135,13 @@ Ingest port (west edge)
      - Last beat of a repetition.
    * - ``in_rsvd``
      - 2
-     - Reserved. Not read.
+     - Reserved in the frozen block, which does not read it. In the ECO configuration, the weight of
+       the beat's LLRs (Repetition weight, below). It must be driven 0 wherever no weight is meant.
 
-While ``in_valid`` is 1 and ``in_ready`` is 0 the beat must be held. The port takes one beat per
-cycle. ``in_ready`` falls for one cycle only when two ``in_first`` beats come in a row (each needs a
-process context read) and another request waits for the state SRAM. With repetitions of two beats or more it stays high.
+While ``in_valid`` is 1 and ``in_ready`` is 0 the beat must be held, ``in_rsvd`` included. The port
+takes one beat per cycle. ``in_ready`` falls for one cycle only when two ``in_first`` beats come in a
+row (each needs a process context read) and another request waits for the state SRAM. With
+repetitions of two beats or more it stays high.
 
 Beats of one repetition are sent in order and back to back, from ``in_first`` to ``in_last``, with no
 beat of another repetition between them, and each advances the offset by 32 modulo ``32 * W``. A repetition may be longer than the region and wrap onto words it
@@ -172,6 +174,9 @@ words as follows.
 - Word touched: each of the beat's lanes becomes ``sat127(acc + llr)``, where ``sat127`` limits to
   -127 to +127. The other lanes keep their value.
 
+Here ``llr`` is the beat's LLR after the -32 limit and, in the ECO configuration, after its weight
+(Repetition weight, below).
+
 Every beat sees the result of every beat accepted before it, including the beat in the cycle before.
 The accumulator write happens 8 cycles after the edge on which the beat was accepted, when ingest
 does not stall.
@@ -180,6 +185,40 @@ The last beat of a combined repetition increments the process's received count a
 RV. When the count reaches the expected count, the process becomes FINAL and its final drain is
 queued. When the count reaches ``EARLY_COUNT`` (if not 0 and below the expected count), an early
 drain is queued. Beats of a FINAL process are dropped.
+
+Repetition weight
+~~~~~~~~~~~~~~~~~
+
+This holds for the ECO configuration only. The frozen block does not read ``in_rsvd``, and its
+results are those of the ECO configuration with ``in_rsvd`` at 0.
+
+Each beat's LLRs are weighted by a right shift ``s`` that its own ``in_rsvd`` gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``in_rsvd``
+     - ``s``
+   * - 0
+     - 0
+   * - 1
+     - 1
+   * - 2
+     - 2
+   * - 3
+     - 2
+
+The LLR ``x``, after -32 is taken as -31, becomes ``x`` at ``s`` = 0 and
+``sign(x) * floor((|x| + 2^(s-1)) / 2^s)`` at ``s`` = 1 or 2. This is ``x / 2^s`` rounded half
+away from zero, and ``-x`` always gives the negated result. For example +3 gives +2 and -3 gives -2
+at ``s`` = 1, +31 gives +8 and plus or minus 1 gives 0 at ``s`` = 2, and -32 gives -16 at ``s`` = 1.
+The weighted value is the ``llr`` that the rules under Combining write or add. A first write stores
+it and zeros the word's other lanes also where it is 0.
+
+The weight is read from every beat, also inside a repetition, and a repetition whose beats carry
+different values is combined with each beat's own weight. It changes no other outcome. Placement,
+the combining conditions, touched flags, counts, process state, drain order and scaling, and the
+8-cycle write latency are the same as without it.
 
 Drain port (east edge)
 ----------------------
@@ -424,6 +463,8 @@ Requests that meet
      - Outcome
    * - Beats to the same word in consecutive cycles
      - The second adds to the result of the first.
+   * - Beats of one repetition with different ``in_rsvd`` (ECO configuration)
+     - Each beat is weighted by its own ``in_rsvd``.
    * - Drain and accumulation on one bank in one cycle
      - Accumulation goes; the drain word waits for the next cycle.
    * - Arm or release against beats of its process in flight

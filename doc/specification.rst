@@ -511,9 +511,16 @@ The outline is a 1.5:1 rectangle, long east-west, at the specification's startin
 from the trial synthesis, recorded in the run records, and the outline is fixed from it at RTL
 freeze. Before synthesis we estimated 7,300 um2 of cells (about 7,000 scan flops at 0.36 um2 and
 45,000 other cells at 0.1 um2), which gives a core of about 22,540 um2, or about 184 x 123 um. The
-trial synthesis gave 6,823 um2 of standard cells after the scan swap, and the floorplan at 53% gives a
-core of 180.09 x 120.15 um (21,638 um2) inside a die of 184.41 x 124.47 um (trial placement 2 in the
-run records). The other figures in this section still use the estimate.
+trial synthesis gave 6,823.4 um2 of standard cells after the scan swap, 11,467.2 um2 with the macros.
+
+The outline that chip integration sees is the die, so the die is the 1.5:1 rectangle. The core keeps
+a margin of 2.16 um on every side, which holds its origin on the placement grid (0.054 x 0.27 um) and
+the routing tracks. With an even row count ``r``, the die is ``0.27 r + 4.32`` um high, and a 1.5:1
+die then has a core of ``7.5 r + 40`` sites, so every even row count gives a die exactly on the
+ratio. The floorplan takes the one nearest 53%: 442 rows and 3,355 sites, a core of 181.17 x 119.34
+um (21,620.8 um2, 53.04%) in a die of 185.49 x 123.66 um (22,937.7 um2). Until the closure runs the
+die was 184.41 x 124.47 um (1.48:1), because the ratio was held on the core. The other figures in
+this section still use the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -759,6 +766,205 @@ One late change is expected, a weighting of each repetition by a right shift of 
 bits. The two ``in_rsvd`` pins are placed on the west edge at freeze and are unread there, and the
 sign-off configuration lists them as such. The ECO carries the two bits with the beat through IN,
 LK, AG and TX and, in each column, shifts each LLR right before the RD stage's LLR register. The AC
-step, the latency of 8 cycles, the outline, the pins and the macro placement stay as they are. The
-middle band keeps room for the cells, about twenty flops that carry the two bits to the columns and
-a 6-bit shifter for each of the 32 lanes.
+step, the latency of 8 cycles, the outline, the pins and the macro placement stay as they are. Ten
+of the new flops join the ingest front's registers in the west part. The middle band keeps room for
+the rest, the eight flops that hold the two bits in the columns and a 6-bit shifter for each of the
+32 lanes. The change itself is specified under Repetition weighting below.
+
+Repetition weighting
+--------------------
+
+This is the late change that the ECO configuration applies. The frozen block does not read
+``in_rsvd``, and everything above describes it as it is. In the ECO configuration each beat's LLRs
+are weighted by a right shift of 0 to 2 before they are combined.
+
+Encoding
+~~~~~~~~
+
+The shift comes from the beat's two ``in_rsvd`` bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``in_rsvd``
+     - Shift
+     - Weight
+   * - 0
+     - 0
+     - 1, LLRs unchanged
+   * - 1
+     - 1
+     - 1/2
+   * - 2
+     - 2
+     - 1/4
+   * - 3
+     - 2
+     - 1/4, read as 2
+
+We read value 3 as 2. Bit 1 alone then selects the shift of 2, and bit 0 counts only while bit 1 is
+clear. Mapping 3 onto 2 costs nothing in the lanes, and the decode takes two gates in each column.
+It is also the safe choice, because a tag that carries 3 by mistake gives its repetition the
+smallest weight the block has, and such a repetition can never outweigh one that was tagged as
+meant. Dropping the beat instead would change the process state, and reading 3 as 0 would give an
+unknown tag full weight.
+
+With ``in_rsvd`` at 0 on every beat the ECO configuration behaves exactly as the frozen block.
+
+Weight per beat
+~~~~~~~~~~~~~~~
+
+``in_rsvd`` is sampled with the rest of the beat's tag, and each beat's LLRs are weighted by that
+beat's own bits. A repetition is weighted as a whole when its source sends the same bits on all of
+its beats, which is the intended use. The block does not check it. A repetition whose beats carry
+different bits is combined beat by beat, each beat with its own weight, and a repetition that wraps
+onto a word it wrote earlier adds its second visit with the weight of that beat.
+
+The weight acts on LLR values only. The placement of a beat, the status and generation check, the
+touched flags, the received count, the start and order of drains and the counters are the same as
+without it, and a dropped beat writes nothing whatever its weight. Drain words are not weighted, and
+their scaling by ``DRAIN_SHIFT`` is unchanged.
+
+Order of the steps
+~~~~~~~~~~~~~~~~~~
+
+Each LLR goes through three steps, in this order:
+
+1. The input limit in LK takes -32 as -31, as in the frozen block.
+2. The weight in RA turns the limited LLR ``x`` into ``W(x, s)``, given below.
+3. In AC, the first write of a word after its arm stores ``W(x, s)`` in the beat's lanes and zero in
+   the word's other lanes. A later write stores ``sat127(acc + W(x, s))``, limited to plus and minus
+   127 as before.
+
+A weighted value of zero is written like any other. A first write of zeros still clears the rest of
+the word and marks it touched. The weighted LLR is six bits signed, like the LLR it replaces, and
+reaches plus and minus 31 at a shift of 0, 16 at a shift of 1 and 8 at a shift of 2, well inside the
+adder's nine bits. For a shift of 1 or 2 the limit makes no difference to the result, since -32 and
+-31 weight to the same value, and it only matters at a shift of 0.
+
+Rounding
+~~~~~~~~
+
+The shift rounds half away from zero, the rule that the drain already uses::
+
+   W(x, 0) = x
+   W(x, s) = sign(x) * floor((|x| + 2^(s-1)) / 2^s)    for s = 1 and 2
+
+The result is symmetric in sign, ``W(-x, s) = -W(x, s)``, and the weighting biases no LLR toward one
+of the two bit values. A plain arithmetic shift floors and would move every negative LLR with a
+remainder away from zero and every positive one toward zero (at a shift of 1, +1 gives 0 while -1
+stays -1). In two's complement the column takes the floor from the arithmetic shift and adds one
+when the highest bit shifted out is set and either the LLR is positive or a lower bit shifted out is
+set, as the drain scaler does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LLR after the limit
+     - Shift 1
+     - Shift 2
+   * - +1, -1
+     - +1, -1
+     - 0, 0
+   * - +2, -2
+     - +1, -1
+     - +1, -1
+   * - +3, -3
+     - +2, -2
+     - +1, -1
+   * - +5, -5
+     - +3, -3
+     - +1, -1
+   * - +6, -6
+     - +3, -3
+     - +2, -2
+   * - +31, -31
+     - +16, -16
+     - +8, -8
+   * - -32 at the port, taken as -31
+     - -16
+     - -8
+
+Stage and register
+~~~~~~~~~~~~~~~~~~
+
+The two bits travel with the beat through the stage registers of the ingest front and a two-bit
+weight field of the column bus. Each column holds them in its RA register beside the beat's eight
+LLRs. In RA the column weights those LLRs, and the RD stage's LLR register takes the weighted
+values, so from RD on the column carries neither the weight nor an unweighted LLR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Weight flops
+   * - IN
+     - skid buffer and port register
+     - 4
+   * - LK
+     - LK register
+     - 2
+   * - AG
+     - AG register
+     - 2
+   * - TX
+     - column bus register
+     - 2
+   * - RA
+     - RA register of each column
+     - 8 (2 in each of the four)
+   * - Total
+     -
+     - 18
+
+For each lane the weight is a select among three values and an increment, in a stage whose LLR path
+otherwise goes straight from register to register. The increment is carried in six bits. At a shift
+of 1, +31 floors to +15 and steps to +16, which five signed bits would wrap to -16. The AC step does
+not change. The accumulator write still comes 8 cycles after the edge that accepts the beat, the
+port still takes one beat a cycle, and ``in_ready`` behaves as before.
+
+Because only weighted values reach RD, the bypass and the first-write zeroing see a weighted LLR
+exactly as they would see an unweighted one. The second of two beats to one word in consecutive
+cycles adds its weighted LLRs to the sum that already holds the first beat's weighted LLRs.
+
+Delivery
+~~~~~~~~
+
+The frozen block keeps its RTL, and make still rebuilds the frozen database from it. The ECO
+configuration is built from a copy of the RTL to which make applies a patch in ``eco/``, and the ECO
+script changes the frozen database to match it.
+
+The ECO has a sign-off configuration of its own. It includes the frozen block's limits unchanged,
+and its frozen table names the frozen routed database as the start. Make synthesizes the patched
+copy, and that netlist is the reference for the equivalence proof of the ECO netlist, which is also
+compared with the patched RTL. The frozen synthesized netlist cannot be the reference, because the
+RD stage's LLR registers take weighted values by design and differ from it wherever a beat is
+weighted.
+
+Implementation of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO script works on the frozen routed database.
+
+- The ports, pin shapes, pin order and outline stay as they are, and the ECO sign-off holds them to
+  the frozen database. The 18 macros keep their positions and orientations, which are compared with
+  the frozen database. Standard cells of the frozen block may move where the new cells are
+  legalised, and the run record gives how many did.
+- In the ECO configuration ``in_rsvd`` is an ingest input like ``in_llr``. The frozen constraints
+  already give it the ingest budget, because their ``in_*`` pattern covers it in func (445 ps
+  outside, 417 ps inside) and shift gives every input but the clock and the resets 4 ns. Both
+  constraint files therefore serve the ECO unchanged. The two pins drive nothing in the frozen
+  database and have no input buffer there, so the ECO adds one at each pin, and the ECO sign-off no
+  longer lists them as unread.
+- The four port flops are placed beside the ``in_rsvd`` pins and clocked from the clock-tree leaf of
+  the neighbouring port registers, because the 417 ps inside the block assume an input registered
+  next to its pin. The LK, AG and TX flops go beside their stage registers in the west part. Only the
+  eight RA flops and the lanes' select and increment go to the middle band, beside each column's RA
+  register.
+- The 18 flops are scan flops without reset. Every use of the bits is qualified by a beat valid that
+  ``rst_n`` clears, so they need none. They load with their stage registers behind the same clock
+  gates, and the ECO adds no clock gate.
+- The ECO script stitches each new flop into a chain near it, at most two to a chain, and keeps the
+  chains balanced to within one flop as in the frozen block. Only the five flops of the frozen block
+  stay outside the chains.
