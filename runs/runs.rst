@@ -99,6 +99,26 @@ without the 4,643.8 um2 of macros.
      - 0 judged
      - 7,737.1
      - closure_run3
+   * - run 5, hold margin 10 ps in the routed repair (not kept)
+     - 778ba4c
+     - GDS, signoff --only lock,slack,electrical
+     - not read
+     - not read
+     - -0.99 ps (shift, FF)
+     - 0
+     - not run
+     - not read
+     - closure_run6
+   * - sign-off run 6, 1.5:1 die, clean checkout of 6cb0726
+     - 778ba4c
+     - GDS, whole sign-off and own checks
+     - -4.1 (output axi_wready), +3.1 (internal, routed repair)
+     - -8.0 (output)
+     - -5.4 ps (scan_in[12], FF)
+     - 0
+     - 0 judged
+     - 7,700.3
+     - closure_run6
 
 Open points
 -----------

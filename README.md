@@ -11,52 +11,59 @@ core clock.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed database of sign-off runs 3 and 4, which share their routing (record "Grid,
-clock tree 5 and the routed ECO" in runs/), drawn by flow/layout_image.tcl: lane
-columns with mirrored macro pairs in the east, the ingest path in the west, the two single-port SRAMs
-in the southwest.
+The picture is the routed database of sign-off run 6 (record "The 1.5:1 die and the last misses at
+their causes" in runs/), drawn by flow/layout_image.tcl: lane columns with mirrored macro pairs in the
+east, the ingest path in the west, the two single-port SRAMs in the southwest.
 
 ## Status
 
-The design is **not signed off**. The flow reaches GDS, and the whole `signoff` run 4 (record "Grid,
-clock tree 5 and the routed ECO" in runs/) passed 25 checks. It failed on one pin over the slew limit
-in each corner (electrical), a hold miss of 1.0 ps in shift mode (slack), and the pending row for IR
-drop, which passed and has since been removed. These misses, and the one own target that is missed,
-stand in signoff/pending. RTL freeze is declared at 778ba4c, the last RTL change. The frozen outline,
-from that RTL's measured cell area (6,823.4 um2 of cells and 4,643.8 um2 of macros) at 53%, is core
-180.09 x 120.15 um (21,637.8 um2) and die 184.41 x 124.47 um (22,953.5 um2).
+The design is **not signed off**. Sign-off run 6 is `make signoff THREADS=12 SIGNOFF_ARGS=--record`
+on a clean checkout of 6cb0726 with an empty build folder (194 minutes). The `signoff` command passed
+26 checks and failed two, and the own clock script failed at SS. RTL freeze is at 778ba4c. The
+frozen outline, from that RTL's measured area (6,823.4 um2 of cells and 4,643.8 um2 of macros) at
+53%, is a die of 185.49 x 123.66 um (22,937.7 um2, 1.5:1) around a core of 181.17 x 119.34 um
+(53.04%).
 
-Open points, with their records in runs/:
+Misses of run 6, each in signoff/pending with its cause (record in runs/):
 
-- Slew: _50444_/A reads 0.3317 ns at SS and _57391_/C 0.32 ns at FF, against 0.32 ns. The ECO stage
-  changes the driver's threshold voltage only where its own session reads a miss, and it read none.
-- Hold in shift mode at FF: -0.99 ps from axi_araddr[5] to request_address[5]_reg. The ECO's fast
-  session read that path above its 3 ps margin.
-- Clock slew is 60.5 ps at one macro branch buffer's output at SS (limit 60 ps).
+- Hold at FF, both modes: -5.4 ps from scan_in[12] to a write-address register's scan input
+  (-0.3 ps at TT). The flow's timing sessions read the SDC before the parasitics, so their port
+  reference register differs from the sign-off's and they read this path 7 to 9 ps better.
+- Output setup at SS in func mode: -4.1 ps from axi_awready_reg to axi_wready and axi_awready.
+- Clock slew at SS: 63.6 ps at one leaf buffer's input (limit 60 ps); under 60 ps at TT and FF.
+- The electrical check also failed on the pending row written for the data slew misses of run 4,
+  under which nothing fails any more. That row is removed.
+
+Other open points:
+
 - Four banks are built although five come nearer 50,000 cells by the synthesis count alone (44,012,
   48,576 and 49,762 cells at three, four and five banks); four give the 18 macros of the
   specification and the nearer count as placed.
 - The mutant check leaves one survivor (mutant 102), an early-count compare that only a received
   count of 31 reaches, which no input that the interface allows gives.
+- The late ECO (repetition weighting) is specified and reviewed (specification, section
+  "Repetition weighting"; design review rows 23 to 28). Its patches and scripts are in eco/, and it
+  has not been run on run 6's database or signed off.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 888.9 ps | setup +5.0 ps, TNS 0, every mode and corner | sign-off run 4 |
-| Hold | no violation at any corner | -0.99 ps in shift mode at FF (one endpoint), met in func mode | sign-off run 4 |
-| Throughput | 1000 beats per 1000 cycles | 1000 | sign-off run 4, bench run `workload` |
-| Latency, ingest port to accumulator write | at most 9 cycles | 8 cycles | latency script, run 4 |
-| Cells | about 50,000 and 18 SRAM macros | 48,086 at synthesis, 55,679 standard cells routed without taps and fill, 18 macros | sign-off run 4, design figures |
-| Starting utilisation | 53% | 53.00% at floorplan, 57.76% routed | design figures, run 4 |
-| Outline | 1.5:1 | core 180.09 x 120.15 um (1.499), die 184.41 x 124.47 um | sign-off run 4 |
-| SLVT share | at most 28% of cells | 16.53% | design figures, run 4 |
+| Clock | 888.9 ps | setup -4.1 ps at two AXI ready outputs (TNS -8.0 ps), every internal path met | sign-off run 6 |
+| Hold | no violation at any corner | -5.4 ps at FF, -0.3 ps at TT, one endpoint (scan_in[12]) in both modes | sign-off run 6 |
+| Throughput | 1000 beats per 1000 cycles | 1000 | sign-off run 6, bench run `workload` |
+| Latency, ingest port to accumulator write | at most 9 cycles | 8 cycles | latency script, run 6 |
+| Cells | about 50,000 and 18 SRAM macros | 48,086 at synthesis, 55,249 standard cells routed without taps and fill, 18 macros | sign-off run 6, design figures |
+| Starting utilisation | 53% | 53.04% at floorplan, 57.63% routed | floorplan report and design figures, run 6 |
+| Outline | 1.5:1, die area goal at most 22,954 um2 | die 185.49 x 123.66 um (1.5000), 22,938 um2 | sign-off run 6 |
+| SLVT share | at most 28% of cells | 16.81% | design figures, run 6 |
 | Clock uncertainty, OCV | 27 ps setup, 8 ps hold, 5% | applied in every timing run | constraints |
-| Insertion delay | 350 ps (420 through the divider) | 343.2 ps at SS (axi_clk 323.9 ps) | clock script, run 4 parasitics |
-| Skew | 80 ps | 65.7 ps (clk), 3.7 ps (axi_clk) at SS | clock script, run 4 parasitics |
-| Clock slew | 60 ps | 60.5 ps at one pin at SS, at most 48.5 ps at TT and FF | clock script, run 4 parasitics |
-| Static IR drop | at most 3% per rail | 1.95% VDD, 2.10% VSS | sign-off run 4 |
-| Power | | 171.59 mW | sign-off run 4 |
-| Scan | 16 chains | 16 chains of 511 to 512 flops shift through | scan shift, run 4 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed (clock nets M4 to M7), supply pins on M9 | sign-off run 4 |
+| Insertion delay | 350 ps (420 through the divider) | 342.0 ps at SS (axi_clk 320.7 ps), 270.3 ps at TT | clock script, run 6 parasitics |
+| Skew | 80 ps | 63.1 ps (clk), 3.0 ps (axi_clk) at SS | clock script, run 6 parasitics |
+| Clock slew | 60 ps (SDC, clock path) | 63.6 ps at one pin at SS, 59.6 ps at TT, 59.4 ps at FF | clock script, run 6 parasitics |
+| Data slew | 320 ps (library) | no pin over | sign-off run 6 |
+| Static IR drop | at most 3% per rail | 1.95% VDD, 2.10% VSS (estimates: the SRAM power is the specification's figure) | sign-off run 6 |
+| Power | | 171.73 mW | sign-off run 6 |
+| Scan | 16 chains | 16 chains shift through | scan shift, run 6 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed (clock nets M4 to M7), supply pins on M9 | sign-off run 6 |
 
 ## Layout of the repository
 
@@ -71,7 +78,8 @@ Open points, with their records in runs/:
 | flow/ | synthesis, scan, floorplan, pin, macro, power-grid, placement, clock-tree, routing and finishing stages |
 | scripts/ | content stamps for make, the floorplan and scan check, and the own checks: scan shift, four-state reset, latency, clock-tree figures, SLVT share and utilisation |
 | signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, interface, design review, protocol models |
+| doc/ | specification, interface, design review, protocol models, integration notes |
+| eco/ | the late ECO: patches of the RTL, reference model and testbench, its design description and scripts |
 | runs/ | run table and records |
 
 ## Tools
@@ -87,9 +95,11 @@ Verilator 5, Rumur (Debian package `rumur`, for `make model` only) and pytest (D
 |---|---|
 | `make test` | the test command that CI runs: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, `signoff run --early` on that database, and the floorplan and scan check |
 | `make place` | synthesis through detailed placement in build/flow |
-| `make gds` | the whole flow to `build/flow/6_final.odb` and `6_final.gds`, with the threshold-voltage ECO on the routed database as stage 5_3 (flow/eco.sh) (about three hours on this machine) |
+| `make gds` | the whole flow to `build/flow/6_final.odb` and `6_final.gds`, with the routed timing repair (threshold-voltage swaps on the routed database) as stage 5_3 (flow/route_repair.sh); about three hours on this machine |
 | `make bench` | the testbench on the RTL under `signoff` |
 | `make model` | the two Murphi models (outside CI) |
+| `make handoff` | the hand-off views of the frozen block from the final database and GDS into build/handoff/: GDS, two netlists, LEF abstract, Liberty views at SS, TT and FF for each mode, SPEF, SDC and the pin file (doc/integration.rst) |
+| `make eco-sources`, `make eco-model-tests` | a copy of the sources with the ECO's patches applied under build/eco/src, and the patched model's tests |
 | `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`make own-checks`); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 
 `build/` is the working folder and is never committed.
