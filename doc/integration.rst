@@ -1,0 +1,353 @@
+Integration notes
+=================
+
+The slice is delivered as one flat hard block, ``harq_combiner``, in ASAP7 at 1.125 GHz (888.9 ps).
+It has its own clock tree, its own power grid up to M9 and no pins on the north edge. Ingest enters
+on the west edge, the drain and the decoder result leave and return on the east edge, and clock,
+resets, test, occasions and AXI4-Lite share the south edge from its west end. What the ports do is
+given in *Interface of the HARQ combiner slice*, and these notes cover only what the chip needs to
+place, power, clock and time the block.
+
+``make handoff`` writes the views from the final database and GDS that ``make gds`` left, and never
+runs the flow itself. Figures marked *current* were read from the final database that stood in the
+build folder before sign-off run 6. That database was built from the routed database of sign-off
+runs 3 and 4 by the threshold-voltage swap and finish stages as committed with run 4, so its
+outline, pins and grid are those of run 4. The views of run 6's database have not been written yet,
+and these figures are to be read again from them.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``harq_combiner.gds``
+     - copy of the final GDS, with the kit's cells as instances and the register-file and SRAM
+       cells empty, because the kit has abstracts only for them
+   * - ``harq_combiner.v``
+     - netlist for simulation and timing, without taps, fillers and decaps
+   * - ``harq_combiner_lvs.v``
+     - netlist for LVS, with every instance and the supply pins
+   * - ``harq_combiner.lef``
+     - abstract with the 581 signal pins, the supply pins on M9 and the obstructions of M1 to M9
+   * - ``harq_combiner_pins.csv``
+     - every pin with its edge, order along the edge, layer and position
+   * - ``lib/harq_combiner_<corner>_<mode>.lib``
+     - timing views at SS, TT and FF for the modes func and shift
+   * - ``lib/harq_combiner_arcs.txt``
+     - summary of the timing views' arcs, with the ports that have none
+   * - ``spef/harq_combiner_<corner>.spef``
+     - extracted parasitics for SS, TT and FF
+   * - ``sdc/harq_combiner_<mode>.sdc``
+     - the block's constraints for each mode
+
+The LVS netlist is the one to compare against the chip's layout, because decaps hold devices and
+taps tie the wells. The other netlist leaves out every physical-only cell.
+
+Each timing view is written in an OpenROAD session of its own, with one corner's libraries and that
+corner's parasitics, from a copy of the mode's SDC without ``set_driving_cell``. The model writer
+would add the clock pin's driver to every arc, so the views leave the driver to the chip. The kit
+has one set of extraction rules, so the three SPEF files hold the same parasitics.
+
+Outline and pins
+----------------
+
+From sign-off run 6 on, the die is 185.49 x 123.66 um (22,937.7 um2, 1.5:1) with the core 2.16 um
+inside it on every side, 181.17 x 119.34 um. The current database still has the frozen outline, a
+die of 184.41 x 124.47 um. Pins are placed on tracks by rules that follow the core, so the
+positions below move with the outline and the order stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Order
+     - Placement
+   * - West
+     - 220
+     - M4, M6
+     - south to north: ``in_valid``, ``in_ready``, ``in_first``, ``in_last``, ``in_process``,
+       ``in_rv``, ``in_offset``, ``in_rsvd``, ``in_llr[0]`` to ``in_llr[191]``
+     - spread over the core height, 1.08 um in from each end
+   * - East
+     - 210
+     - M4, M6
+     - south to north: ``res_valid``, ``res_crc_pass``, ``res_process``, ``dr_valid``,
+       ``dr_ready``, ``dr_first``, ``dr_last``, ``dr_process``, ``dr_llr[0]`` to ``dr_llr[191]``
+     - a band centred on the core, 0.192 um apart on average
+   * - South
+     - 151
+     - M5, M7
+     - west to east: ``clk``, ``rst_n``, ``axi_rst_n``, ``axi_phase``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``, ``occ_valid``, ``occ_index``, then the AXI write
+       address, write data, write response, read address and read data channels
+     - from 1.08 um inside the core's west edge, 0.192 um apart on average
+   * - North
+     - none
+     -
+     -
+     -
+
+Buses run from bit 0 upward, and layers alternate pin by pin, the lower layer first. Signal pins are
+0.24 um deep, 0.024 um wide on M4 and M5 and 0.032 um on M6 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span along the edge, new outline (um)
+     - Span along the edge, current (um)
+     - Mean step, current (um)
+   * - West
+     - about 3.24 to 120.42
+     - 3.228 to 121.232
+     - 0.5388
+   * - East
+     - about 41.77 to 81.89
+     - 42.156 to 82.320
+     - 0.1922
+   * - South
+     - about 3.24 to 32.04
+     - 3.228 to 32.028
+     - 0.1920
+
+The spans for the new outline follow from the placement rules and will be read from the database
+of the next run. The west and east spans count from the die's south edge and the south span from
+its west edge. The pin file gives every position of the current database, with the supply straps
+listed under the edge ``top`` from west to east.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on the block's top straps. Each has 17 straps on M9, 1.6 um wide, which
+run the full height of the die and reach its north and south edges. The straps come in pairs, a
+``VSS`` strap with a ``VDD`` strap 3.2 um east of it, and the pairs repeat every 10.8 um. The first
+``VSS`` strap is centred 4.86 um from the die's west edge and the last ``VDD`` strap 180.86 um from
+it (current). The straps count from the core's west edge, which does not move, so they are expected
+at the same places in the new outline.
+
+- The chip grid must connect every strap of both nets, from a horizontal layer above M9 through V9
+  vias or by M9 straps that continue them across the north and south edges.
+- The sign-off's static drop of 1.95% on ``VDD`` and 2.10% on ``VSS`` (sign-off run 4, 171.59 mW)
+  was taken with each net fed over all of its M9 straps, against the specification's 3%. A chip
+  grid that feeds fewer straps, or only their ends, has not been analysed.
+- The chip routes nothing over the block on M1 to M7. On M8 and M9 the abstract leaves free only
+  the space between the strap pairs.
+
+Clock
+-----
+
+``clk`` enters at the southwest corner as the first pin of the south edge, on M5 (3.228 um from the
+west edge, current). A root buffer stands next to the pin and drives a trunk with one repeater to
+the tree's root at the core's centre. ``axi_clk`` is made inside the block by a divider flop on
+``axi_phase``, which hangs on the root buffer, so the block has no AXI clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - Insertion, latest ``clk`` register, with the 5% late derate (run 4)
+     - 343.2
+     - 270.5
+     - 232.7
+   * - Mean ``clk`` arrival at the registers, as the port budgets use it (current)
+     - 293.8
+     - 229.6
+     - 195.0
+   * - Mean ``axi_clk`` arrival at the registers (current)
+     - 300.6
+     - 224.5
+     - 181.7
+   * - Latest and earliest clock tree path in the func timing views, rising edge (current)
+     - 320.1 and 81.6
+     - 253.2 and 63.2
+     - 218.6 and 53.1
+
+The run 4 figures are those of the record *Clock tree at 888.9 ps*, section Routed, where the skew
+is 65.7 ps at SS. The earliest sink in the views is the divider flop, which is kept early on purpose
+and is no register of the data paths.
+
+The port budgets count from the mean arrival at the block's registers, so the chip must bring the
+edge to the registers that exchange data with the block at that same time. In practice the chip's
+tree reaches the block's ``clk`` pin about 294 ps (SS) ahead of its own sinks. The mean arrivals
+above were taken with the SDC's ``BUFx4_ASAP7_75t_R`` driving the pin.
+
+``axi_phase`` and resets
+------------------------
+
+``axi_phase`` gives the level of the chip's AXI clock in the next core cycle, high in the core cycle
+that ends with a rising AXI edge. It must alternate on every core cycle while the block runs,
+because the divider has no reset and follows it at all times. The block's ``axi_clk`` then rises on
+the same ``clk`` edges as the chip's AXI clock, and the AXI4-Lite ports are timed against it. The
+rules are those of *Interface of the HARQ combiner slice*, section Clocks and resets.
+
+- ``rst_n`` and ``axi_rst_n`` are active low and may change at any time. Each passes a two-flop
+  synchroniser of its own clock, so assertion and release both act on clock edges.
+- Each must be held low for at least 8 ``clk`` cycles, alone or with the other.
+- ``in_ready`` and ``dr_valid`` are 0 while the core is in reset and in the first cycle after it.
+  The AXI readies are low while the core is in reset, and every AXI output is low while the AXI
+  slave is.
+- Both resets are bounded to one core period (888.9 ps) from the pin to the first synchroniser
+  flop, and have no hold check.
+
+Port budgets
+------------
+
+Input and output delays count from the mean clock arrival at the registers, as in *Specification of
+the HARQ combiner slice*, section Port budgets. Every input is driven by ``BUFx4_ASAP7_75t_R`` and
+every output sees 5 fF. Uncertainty is 27 ps for setup and 8 ps for hold, with 5% derates on cells
+and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports (func)
+     - Clock
+     - External delay, max (ps)
+     - Left inside (ps)
+   * - ``in_*`` inputs, ``in_ready``
+     - ``clk``
+     - 445
+     - 417
+   * - ``axi_phase``
+     - ``clk``
+     - 444.5
+     - 417
+   * - ``dr_ready``, ``dr_*`` outputs
+     - ``clk``
+     - 400
+     - 462
+   * - ``res_*``
+     - ``clk``
+     - 355
+     - 507
+   * - ``occ_*``
+     - ``clk``
+     - 310
+     - 552
+   * - ``axi_*`` inputs and outputs (1,777.8 ps)
+     - ``axi_clk``
+     - 710
+     - 1,041
+   * - ``rst_n``, ``axi_rst_n``
+     - ``clk``, ``axi_clk``
+     - 444.5
+     - 888.9 from the pin to the synchroniser, no hold
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 444.5
+     - 417
+
+The minimum delay is 0 on every port. In shift mode ``clk`` runs at 10 ns for both domains, and
+every port but the clock and the resets has 4 ns in and out. The resets keep their bound of one core
+period in shift mode too.
+
+Scan and test mode
+------------------
+
+In functional operation ``test_mode`` and ``scan_en`` are held at 0. For shift both are 1.
+``test_mode`` feeds ``clk`` to the AXI domain so that one clock reaches every flop, and ``scan_en``
+opens every clock gate and selects the scan input of every flop.
+
+- 16 chains from ``scan_in[i]`` to ``scan_out[i]``, 512 flops on chains 0 to 10 and 511 on chains 11
+  to 15, as the record *Scan shift on the stitched database* lists them. The 16 chains passed the
+  same shift on run 4's final database.
+- Shift runs at 100 MHz, so a full load takes 512 cycles, about 5.1 us.
+- The four reset synchroniser flops and the divider flop are not scanned, and neither are the SRAMs.
+- ``scan_en`` changes only between shift cycles, one shift period (10 ns) ahead of the edge that
+  uses it. The flow times it with a setup of 11 core cycles.
+- Chains 1 to 5 pass from ``axi_clk`` flops to ``clk`` flops without a lockup latch. In test mode
+  their hold rests on the skew between the test-mode branch and the ``clk`` tree.
+- Only shift has been simulated. No capture cycle and no test patterns are delivered.
+
+SRAM timing
+-----------
+
+The 16 register files and the two single-port SRAMs have a typical view only, which every corner
+reads. The block's constraints derate their arcs by 10% early and late, so every figure that rests
+on a macro arc is an estimate. That includes the accumulate loop's margin and the macros' setup and
+hold (*Specification of the HARQ combiner slice*, section Accumulate loop). The SS and FF views
+carry the same typical macro arcs, and the timing views leave out the derates.
+
+Timing views
+------------
+
+The views hold, for each input, the setup and hold it needs at the ``clk`` pin and, for each
+output, the delay from ``clk`` over the load. The ``clk`` pin carries the block's clock tree path,
+so a chip tool can balance its tree against it. The summary file lists every port group with its
+worst setup, hold and delay.
+
+- Derates and uncertainty are not in the views, so the chip adds its own.
+- Clock-to-output is the late delay of the corner only, so a hold check at the chip is optimistic
+  by the spread between the block's early and late paths.
+- ``VDD`` and ``VSS`` appear as input pins without arcs, where a chip library would hold them as
+  supply pins.
+- Drivers with nothing on their nets get no parasitics (445 dummy clock loads, 11 unused SRAM read
+  bits and the unread inputs). This is expected and changes no arc.
+
+What the views lack is listed under Open points.
+
+ECO configuration
+-----------------
+
+This section will be filled in when the ECO lands. What is planned is the late change of
+*Specification of the HARQ combiner slice*, section Late ECO provision. The two ``in_rsvd`` pins,
+unread in the frozen block, become the weight of each beat's LLRs.
+
+- No pin moves. ``in_rsvd`` keeps its place on the west edge (pins 27 and 28 from the south end, on
+  M4 and M6), and the outline and macro placement stay.
+- The ECO configuration will build its own final database, and ``make handoff`` will write its views
+  from it with its own database, GDS, SDC list and output folder.
+- ``in_rsvd`` gains setup and hold arcs in the ECO views, and the frozen views have none.
+
+Open points
+-----------
+
+The block is not signed off. The sign-off's pending list holds these misses of sign-off run 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Figure
+     - Limit
+   * - Hold at FF in both modes, ``scan_in[12]`` to a write-address register's scan input
+     - -5.4 ps (-0.3 ps at TT)
+     - no violation
+   * - Output setup at SS in func mode, ``axi_wready`` and ``axi_awready``
+     - -4.1 ps
+     - no violation
+   * - Clock slew at ``clkbuf_leaf_25_clk/A`` at SS (own clock script)
+     - 63.6 ps
+     - 60 ps
+
+*Apeldoorn-HARQ combiner slice*, section Status, adds one surviving mutant (mutant 102), an
+early-count compare that no input the interface allows can reach, and the choice of four banks
+against the cell count.
+
+The views themselves have these gaps, read from the summary file of the current database.
+
+- In func mode the AXI4-Lite ports have no arcs, apart from the three readies, which core registers
+  drive. They are timed against ``axi_clk``, which the block makes inside, and the view can hang
+  arcs only on a clock port. The chip takes their timing from the budget above. ``axi_rst_n`` has no
+  arc for the same reason.
+- In func mode ``test_mode`` and ``scan_en`` have no arcs because the mode holds them constant, and
+  ``scan_in[5:1]`` have none because their chains start in ``axi_clk`` flops.
+- In the shift sessions of the current views the timer passed no rising edge through a clock gate
+  once ``scan_en`` was held at 1, because the kit's gate cell conditions its clock arc on
+  ``ENA + !ENA * SE``. The shift views therefore had no arc on any ``scan_in`` and on 14 of the 16
+  ``scan_out`` pins. The flow now reads copies of the sequential libraries without that condition,
+  as the sign-off does, and the views take the flow's libraries, so views written from run 6 on
+  are expected to have these arcs. That has not been checked yet.
+- ``in_rsvd`` has no arc in any view, because the frozen block does not read it.
+
+Not done: the views have not been read into a chip-level timing run, the LVS netlist has not been
+compared against a layout, and the abstract has not been placed in a chip floorplan. The abstract's
+pins have been checked against the database, one by one, by the script that writes the pin file.
