@@ -156,4 +156,5 @@ Diagnosis after run 6
   The next step is a threshold read on global-routing parasitics, or a repeater rule on net length.
 
 The sign-off's pending rows now hold these three misses with their figures, and the row for data
-slew is removed.
+slew is removed. ``signoff run --only lock,slack,electrical`` on run 6's database with the new rows
+gave electrical PASS (13 of 13) and slack OPEN, with every failing item under a row.
