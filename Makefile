@@ -3,7 +3,7 @@ THREADS ?= 8
 FUNCTIONAL_JOBS ?= $(THREADS)
 NUM_BANKS ?= 4
 
-.PHONY: all test bench functional early model model-tests check-floorplan own-checks signoff clean
+.PHONY: all test bench functional early model model-tests check-floorplan own-checks signoff handoff clean
 
 all: gds
 
@@ -54,12 +54,25 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # SIGN-OFF
-# The command runs on the final database and GDS, and the own checks read its parasitics.
+# make signoff signs off the frozen block, then builds the ECO from the frozen block's final
+# database and signs it off, and runs the own checks on both. Each part runs even when an earlier
+# one failed, except that the ECO needs its GDS, and the target fails at the end if any failed.
+# The own checks read the parasitics that the sign-off wrote.
 signoff: gds
 	@failed=""; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	if $(MAKE) --no-print-directory eco-gds; then \
+	  $(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
+	  $(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
+	else failed="$$failed eco-gds"; fi; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "frozen block and ECO signed off"
+
+# HAND-OFF
+# The views of both configurations (flow/handoff.mk). Each reads its final database and GDS.
+handoff:
+	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory eco-handoff
 
 clean: clean-flow
 	rm -rf build/signoff

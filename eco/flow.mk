@@ -9,6 +9,19 @@ FROZEN_SYNTH = $(FLOW_DIR)/1_synth.v
 ECO_ADDED_REGISTERS ?= 18
 ECO_BIN_UM ?= 5
 ECO_BIN_FILL ?= 0.7
+# The routed fix round: the hold margin at the fast corner, the delay buffer and its delay at the
+# fast and slow corners (the sign-off's FF and SS reports of the ECO run on run 7's database read
+# 13 and 28 ps for this buffer in chains; the fast figure is taken low and the slow one high, so
+# that a chain is never too short for hold nor too long for setup), and the slew margin.
+FIX_HOLD_MARGIN_PS ?= 5
+FIX_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+FIX_HOLD_BUFFER_FAST_PS ?= 10
+FIX_HOLD_BUFFER_SLOW_PS ?= 35
+FIX_SLEW_MARGIN_PS ?= 20
+FIX_ROUND_SETTINGS = FIX_HOLD_MARGIN_PS FIX_HOLD_BUFFER FIX_HOLD_BUFFER_FAST_PS FIX_HOLD_BUFFER_SLOW_PS \
+  FIX_SLEW_MARGIN_PS ROUTE_REPAIR_SETUP_MARGIN_PS REPAIR_DONT_USE \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER ROUTING_ADJUSTMENT_M2 \
+  ROUTING_ADJUSTMENT_M3 ROUTING_ADJUSTMENT_UPPER CLOCK_WIRE_LAYER
 
 # The timing stages read their own copies of the sequential libraries, made as the frozen flow
 # makes its own.
@@ -25,7 +38,7 @@ ECO_ENV = $(FLOW_ENV) FLOW_DIR=$(ECO_FLOW_DIR) SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST
 eco_stage = @echo "eco $(notdir $@)"; $(ECO_ENV) IN_DB=$(1) OUT_DB=$@ $(2) > $(@:.odb=.log) 2>&1 \
   || { tail -40 $(@:.odb=.log); exit 1; }
 
-.PHONY: eco-synth eco-cones eco-place eco-scan eco-pre-route eco-route eco-repair eco-final eco-gds eco-signoff eco-own-checks eco-handoff eco-flow-force
+.PHONY: eco-synth eco-cones eco-place eco-scan eco-pre-route eco-route eco-repair eco-fix eco-final eco-gds eco-signoff eco-own-checks eco-handoff eco-flow-force
 eco-synth: $(ECO_FLOW_DIR)/1_synth.v
 eco-cones: $(ECO_FLOW_DIR)/2_cones.odb $(ECO_FLOW_DIR)/frozen_except.toml
 eco-place: $(ECO_FLOW_DIR)/3_1_place.odb
@@ -33,6 +46,7 @@ eco-scan: $(ECO_FLOW_DIR)/3_2_scan_stitch.odb
 eco-pre-route: $(ECO_FLOW_DIR)/3_3_repair.odb $(ECO_FLOW_DIR)/frozen_except.toml
 eco-route: $(ECO_FLOW_DIR)/4_route.odb
 eco-repair: $(ECO_FLOW_DIR)/5_repair.odb
+eco-fix: $(ECO_FLOW_DIR)/5_2_fix.odb
 eco-final: $(ECO_FLOW_DIR)/6_final.odb
 eco-gds: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/frozen_except.toml
 eco-flow-force: $(ECO_SEQ_LIBS)
@@ -80,7 +94,13 @@ $(ECO_FLOW_STAMPS)/5_repair.stamp: $(ECO_FLOW_DIR)/4_route.odb eco-flow-force
 	  $(PLATFORM_DIR)/setRC.tcl $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(MACRO_LIBS) \
 	  $(call settings_of,$(ROUTE_REPAIR_SETTINGS))
 
-$(ECO_FLOW_STAMPS)/6_final.stamp: $(ECO_FLOW_DIR)/5_repair.odb eco-flow-force
+$(ECO_FLOW_STAMPS)/5_2_fix.stamp: $(ECO_FLOW_DIR)/5_repair.odb eco-flow-force
+	@$(STAMP) $@ $< eco/fix_round.sh eco/fix_extract.tcl eco/fix_list.tcl eco/fix_apply.tcl \
+	  eco/fix_report.py flow/common.tcl $(SDC_FILES) constraints/harq_combiner_shift.sdc \
+	  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) \
+	  $(MACRO_LIBS) $(call settings_of,$(FIX_ROUND_SETTINGS))
+
+$(ECO_FLOW_STAMPS)/6_final.stamp: $(ECO_FLOW_DIR)/5_2_fix.odb eco-flow-force
 	@$(STAMP) $@ $< flow/finish.tcl flow/common.tcl flow/corners.tcl $(SDC_FILES) $(ECO_SLOW_LIBS) \
 	  $(ECO_FAST_LIBS) $(MACRO_LIBS) $(call settings_of,$(FINISH_SETTINGS))
 
@@ -130,8 +150,16 @@ $(ECO_FLOW_DIR)/4_route.odb: $(ECO_FLOW_STAMPS)/4_route.stamp
 $(ECO_FLOW_DIR)/5_repair.odb: $(ECO_FLOW_STAMPS)/5_repair.stamp
 	$(call eco_stage,$(ECO_FLOW_DIR)/4_route.odb,flow/route_repair.sh)
 
+# The last misses that the swaps cannot mend are mended on the routed database by a scripted
+# round: delay buffers in front of hold endpoints within the margin at the fast corner, faster
+# threshold voltages for drivers of any pin, outputs too, within the slew margin. Only the new
+# buffers are placed, and only their nets are routed again.
+$(ECO_FLOW_DIR)/5_2_fix.odb: $(ECO_FLOW_STAMPS)/5_2_fix.stamp
+	$(call eco_stage,$(ECO_FLOW_DIR)/5_repair.odb,PYTHON=$(PYTHON) \
+	  $(foreach name,$(FIX_ROUND_SETTINGS),$(name)="$($(name))") eco/fix_round.sh)
+
 $(ECO_FLOW_DIR)/6_final.odb: $(ECO_FLOW_STAMPS)/6_final.stamp
-	$(call eco_stage,$(ECO_FLOW_DIR)/5_repair.odb,$(OPENROAD_CMD) flow/finish.tcl)
+	$(call eco_stage,$(ECO_FLOW_DIR)/5_2_fix.odb,$(OPENROAD_CMD) flow/finish.tcl)
 
 # The technology file finds its LEFs relative to the DEF's folder, so it is written there.
 $(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_STAMPS)/6_final_gds.stamp
@@ -158,5 +186,5 @@ eco-own-checks: eco-sources
 # HAND-OFF VIEWS
 # As for the frozen block, make eco-gds must have built the database and GDS first.
 eco-handoff:
-	@$(MAKE) --no-print-directory handoff HANDOFF_DB=$(ECO_FLOW_DIR)/6_final.odb \
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_DB=$(ECO_FLOW_DIR)/6_final.odb \
 	  HANDOFF_GDS=$(ECO_FLOW_DIR)/6_final.gds HANDOFF_DIR=build/handoff/harq_combiner_eco

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
-# make handoff reads the final database and GDS that make gds left, and never builds them. A
-# second configuration gets its own views by calling make handoff with its own HANDOFF_DB,
-# HANDOFF_GDS, HANDOFF_SDC and HANDOFF_DIR.
+# make handoff-views reads the final database and GDS that make gds left, and never builds them.
+# A second configuration gets its own views by calling make handoff-views with its own
+# HANDOFF_DB, HANDOFF_GDS, HANDOFF_SDC and HANDOFF_DIR. make handoff (Makefile) builds both.
 HANDOFF_DESIGN ?= harq_combiner
 HANDOFF_DB ?= $(FLOW_DIR)/6_final.odb
 HANDOFF_GDS ?= $(FLOW_DIR)/6_final.gds
@@ -30,8 +30,8 @@ HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),\
 handoff_run = @echo "$(notdir $@)"; mkdir -p $(HANDOFF_LOGS) $(@D); \
   $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { rm -f $(3); tail -30 $(HANDOFF_LOGS)/$(2).log; exit 1; }
 
-.PHONY: handoff handoff-force
-handoff: $(HANDOFF_STEM).gds $(HANDOFF_ABSTRACT) $(HANDOFF_STEM)_pins.csv \
+.PHONY: handoff-views handoff-force
+handoff-views: $(HANDOFF_STEM).gds $(HANDOFF_ABSTRACT) $(HANDOFF_STEM)_pins.csv \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner))) \
   $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/lib/$(HANDOFF_DESIGN)_arcs.txt \
   $(foreach sdc,$(HANDOFF_SDC),$(HANDOFF_DIR)/sdc/$(notdir $(sdc)))

@@ -139,6 +139,16 @@ without the 4,643.8 um2 of macros.
      - 556 routing violations after five passes (504 Rect Only on M4 and M5)
      - not read
      - closure_run8
+   * - ECO run 1, repetition weighting on a copy of run 7's database, clean checkout of 6fc8238
+     - 778ba4c with the ECO's patches
+     - ECO GDS, its whole sign-off, own checks and hand-off views
+     - +6.3
+     - 0
+     - -1.7 ps (FF, scan_in[12])
+     - 0
+     - 0 judged
+     - 7,835.3
+     - eco_run1
 
 Open points
 -----------

@@ -108,10 +108,10 @@ Verilator 5, Rumur (Debian package `rumur`, for `make model` only) and pytest (D
 | `make gds` | the whole flow to `build/flow/6_final.odb` and `6_final.gds`, with the routed timing repair (threshold-voltage swaps on the routed database) as stage 5_3 (flow/route_repair.sh); about three hours on this machine |
 | `make bench` | the testbench on the RTL under `signoff` |
 | `make model` | the two Murphi models (outside CI) |
-| `make handoff` | the hand-off views of the frozen block from the final database and GDS into build/handoff/: GDS, two netlists, LEF abstract, Liberty views at SS, TT and FF for each mode, SPEF, SDC and the pin file (doc/integration.rst) |
+| `make handoff` | the hand-off views of the frozen block and of the ECO from their final databases and GDS into build/handoff/harq_combiner and build/handoff/harq_combiner_eco: GDS, two netlists, LEF abstract, Liberty views at SS, TT and FF for each mode, SPEF for each corner, SDC and the pin file (doc/integration.rst); `make handoff-views` and `make eco-handoff` build one of them |
 | `make eco-sources`, `make eco-model-tests` | a copy of the sources with the ECO's patches applied under build/eco/src, and the patched model's tests |
-| `make eco-gds` | the ECO on the frozen block's final database (which `make gds` must have built) into build/eco/flow: synthesis of the patched sources, the changed cones copied into the routed database, the new cells placed with every frozen cell locked, the new flops stitched, repair, every net routed again, the frozen flow's routed repair and finish, and the GDS |
-| `make eco-signoff`, `make eco-own-checks`, `make eco-handoff` | the `signoff` run of the ECO (signoff/harq_combiner_eco.toml), the own checks on its sources, database and parasitics, and its hand-off views in build/handoff/harq_combiner_eco |
-| `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`make own-checks`); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make eco-gds` | the ECO on the frozen block's final database (which `make gds` must have built) into build/eco/flow: synthesis of the patched sources, the changed cones copied into the routed database, the new cells placed with every frozen cell locked, the new flops stitched, repair, every net routed again, the frozen flow's routed repair, a routed fix round (stage 5_2_fix, eco/fix_round.sh: delay buffers at hold endpoints within 5 ps at FF and faster threshold voltages for drivers within 20 ps of a slew limit, judged on the sign-off's extraction one corner and mode a session, then incremental routing), finish and the GDS |
+| `make eco-signoff`, `make eco-own-checks` | the `signoff` run of the ECO (signoff/harq_combiner_eco.toml) and the own checks on its sources, database and parasitics |
+| `make signoff` | the frozen flow to GDS, its `signoff` run and own checks (`make own-checks`), then the ECO to GDS, its `signoff` run and own checks; `SIGNOFF_ARGS=--record` renews both rows of runs/signoff.csv |
 
 `build/` is the working folder and is never committed.
