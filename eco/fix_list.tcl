@@ -1,8 +1,10 @@
 # One corner and one mode a session, as the sign-off times them, on the parasitics that the round
 # extracted with the sign-off's rules and via resistances. The round runs these sessions before
 # its edits, to list what the edit session is to mend, and again after them, for its report.
-#   fast sessions: hold endpoints within the hold margin, with their slack
-#   slow sessions: setup slack at the endpoints that the fast sessions listed
+#   fast sessions: hold endpoints within the hold margin, with their slack, and the slower
+#                  threshold voltage that mends each without a new wire, if there is one
+#   slow sessions: setup slack at the endpoints that the fast sessions listed, and at the pins of
+#                  each cell that a slower flavour would change
 #   both:          drivers of non-clock pins within the slew margin of their library limit, with
 #                  the faster threshold voltage of the same footprint that brings the listed pins
 #                  out of the margin, judged here on the same parasitics
@@ -21,18 +23,88 @@ set out [open $::env(FIX_LIST) w]
 puts $out [format "wns %s %s setup %.1f hold %.1f" $::env(CORNER) $::env(MODE) \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# HOLD ENDPOINTS
+# HOLD ENDPOINTS AND SLOWER FLAVOURS
+# A hold endpoint within the margin is first mended by a slower threshold voltage of the same
+# footprint, which needs no new wire: the capture flop itself (an RVT scan flop holds its SI and D
+# longer), or else the cell that drives the endpoint. The flops are otherwise kept as synthesis
+# mapped them (the flow's REPAIR_DONT_USE), so this is the one place where one changes flavour.
+# Each candidate is judged here at the endpoint, on the same parasitics, and put back.
+proc slower_masters {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^(.*)_(SL|L)$} [$master getName] -> base flavour]} {
+    return {}
+  }
+  set names [expr {$flavour eq "SL" ? [list ${base}_L ${base}_R] : [list ${base}_R]}]
+  set masters {}
+  foreach name $names {
+    set candidate [[ord::get_db] findMaster $name]
+    if {$candidate ne "NULL" && [$candidate getWidth] == [$master getWidth]} {
+      lappend masters $candidate
+    }
+  }
+  return $masters
+}
+proc output_pin_of {pin} {
+  foreach candidate [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $candidate direction] eq "output"} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
 if {$::env(CORNER) eq "FF"} {
   set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::env(FIX_HOLD_MARGIN_PS)]
+  # The paths are read out first, since a swap invalidates them.
+  set endpoints {}
   foreach path $paths {
-    set pin [get_property $path endpoint]
-    puts $out [format "hold %s %.2f" [list [get_full_name $pin]] [get_property $path slack]]
+    lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
   }
-  puts "$::env(CORNER) $::env(MODE): [llength $paths] hold endpoints within $::env(FIX_HOLD_MARGIN_PS) ps"
+  foreach endpoint $endpoints {
+    lassign $endpoint pin slack
+    puts $out [format "hold %s %.2f" [list [get_full_name $pin]] $slack]
+    # Candidates, each named by one of its pins: the endpoint's own cell, then the driver.
+    set candidates [list $pin]
+    set driver [output_pin_of $pin]
+    if {$driver ne ""} {
+      lappend candidates $driver
+    }
+    set best ""
+    foreach handle $candidates {
+      # A port is no cell.
+      set iterm [sta::sta_to_db_pin $handle]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set original [$inst getMaster]
+      foreach master [slower_masters $inst] {
+        $inst swapMaster $master
+        set after [get_property $pin slack_min]
+        $inst swapMaster $original
+        if {$best eq "" || $after > [lindex $best 3]} {
+          set best [list [get_full_name $handle] [$original getName] [$master getName] $after]
+        }
+        if {$after >= $::env(FIX_HOLD_MARGIN_PS)} {
+          break
+        }
+      }
+      if {$best ne "" && [lindex $best 3] >= $::env(FIX_HOLD_MARGIN_PS)} {
+        break
+      }
+    }
+    if {$best ne ""} {
+      lassign $best handle original master after
+      puts $out [format "holdswap %s %s %s %s %.2f %.2f" [list [get_full_name $pin]] [list $handle] \
+        $original $master $slack $after]
+    }
+  }
+  puts "$::env(CORNER) $::env(MODE): [llength $endpoints] hold endpoints within $::env(FIX_HOLD_MARGIN_PS) ps"
 }
 
-# SETUP AT THE HOLD ENDPOINTS
+# SETUP AT THE HOLD ENDPOINTS, AND WITH EACH SLOWER FLAVOUR
+# The setup figure of a swap is the least setup slack at any pin of the swapped cell.
 if {$::env(CORNER) eq "SS" && [info exists ::env(FIX_HOLD_LISTS)]} {
   foreach file $::env(FIX_HOLD_LISTS) {
     set in [open $file]
@@ -40,6 +112,27 @@ if {$::env(CORNER) eq "SS" && [info exists ::env(FIX_HOLD_LISTS)]} {
       if {[lindex $line 0] eq "hold"} {
         set pin [sta::find_pin [lindex $line 1]]
         puts $out [format "setup %s %.2f" [list [lindex $line 1]] [get_property $pin slack_max]]
+      }
+      if {[lindex $line 0] eq "holdswap"} {
+        lassign $line kind endpoint handle original master
+        set inst [[sta::sta_to_db_pin [sta::find_pin $handle]] getInst]
+        set before [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set least 1e9
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+            continue
+          }
+          set cell_pin [sta::find_pin [get_full_name [get_cells -of_objects [sta::find_pin $handle]]]/[[$iterm getMTerm] getName]]
+          if {$cell_pin ne "" && $cell_pin ne "NULL" && ![sta::is_clock $cell_pin]} {
+            set pin_slack [get_property $cell_pin slack_max]
+            if {[string is double -strict $pin_slack]} {
+              set least [expr {min($least, $pin_slack)}]
+            }
+          }
+        }
+        $inst swapMaster $before
+        puts $out [format "swapsetup %s %s %.2f" [list $handle] $master $least]
       }
     }
     close $in

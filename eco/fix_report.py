@@ -31,6 +31,10 @@ def read(stage, corner, mode):
             figures["hold_lines"].append((fields[1], float(fields[2])))
         elif fields[0] == "setup" and len(fields) == 3:
             pass
+        elif fields[0] == "holdswap" and len(fields) == 7:
+            pass
+        elif fields[0] == "swapsetup" and len(fields) == 4:
+            pass
         elif fields[0] == "slew" and len(fields) == 6:
             figures["slew_lines"].append((fields[1], float(fields[4])))
         else:

@@ -9,10 +9,11 @@ FROZEN_SYNTH = $(FLOW_DIR)/1_synth.v
 ECO_ADDED_REGISTERS ?= 18
 ECO_BIN_UM ?= 5
 ECO_BIN_FILL ?= 0.7
-# The routed fix round: the hold margin at the fast corner, the delay buffer and its delay at the
-# fast and slow corners (the sign-off's FF and SS reports of the ECO run on run 7's database read
-# 13 and 28 ps for this buffer in chains; the fast figure is taken low and the slow one high, so
-# that a chain is never too short for hold nor too long for setup), and the slew margin.
+# The routed fix round: the hold margin at the fast corner, the delay buffer (used only where a
+# slower flavour leaves a miss) and its delay at the fast and slow corners (the sign-off's FF and
+# SS reports of the ECO run on run 7's database read 13 and 28 ps for this buffer in chains; the
+# fast figure is taken low and the slow one high, so that a chain is never too short for hold nor
+# too long for setup), and the slew margin.
 FIX_HOLD_MARGIN_PS ?= 5
 FIX_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 FIX_HOLD_BUFFER_FAST_PS ?= 10
@@ -150,10 +151,12 @@ $(ECO_FLOW_DIR)/4_route.odb: $(ECO_FLOW_STAMPS)/4_route.stamp
 $(ECO_FLOW_DIR)/5_repair.odb: $(ECO_FLOW_STAMPS)/5_repair.stamp
 	$(call eco_stage,$(ECO_FLOW_DIR)/4_route.odb,flow/route_repair.sh)
 
-# The last misses that the swaps cannot mend are mended on the routed database by a scripted
-# round: delay buffers in front of hold endpoints within the margin at the fast corner, faster
-# threshold voltages for drivers of any pin, outputs too, within the slew margin. Only the new
-# buffers are placed, and only their nets are routed again.
+# The last misses that the routed repair cannot mend are mended on the routed database by a
+# scripted round (eco/fix_round.sh): hold endpoints within the margin at the fast corner take a
+# slower threshold voltage at the capture flop or its driver, and drivers of any pin within the
+# slew margin, outputs too, a faster one, all judged on the sign-off's extraction. Only an endpoint
+# that would still miss gets delay buffers, and only then are the new cells placed and their nets
+# routed again.
 $(ECO_FLOW_DIR)/5_2_fix.odb: $(ECO_FLOW_STAMPS)/5_2_fix.stamp
 	$(call eco_stage,$(ECO_FLOW_DIR)/5_repair.odb,PYTHON=$(PYTHON) \
 	  $(foreach name,$(FIX_ROUND_SETTINGS),$(name)="$($(name))") eco/fix_round.sh)
