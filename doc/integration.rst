@@ -8,9 +8,10 @@ resets, test, occasions and AXI4-Lite share the south edge from its west end. Wh
 given in *Interface of the HARQ combiner slice*, and these notes cover only what the chip needs to
 place, power, clock and time the block.
 
-``make handoff`` writes the views from the final database and GDS that ``make gds`` left, and never
-runs the flow itself. The figures below were read from the views of sign-off run 7's final database
-(clean checkout of 8709732).
+``make handoff`` writes the views of the frozen block and of the ECO configuration from the final
+databases and GDS that ``make gds`` and ``make eco-gds`` left, and never runs a flow itself. The
+frozen block's figures below were read from the views of sign-off run 7's final database (clean
+checkout of 8709732), which sign-off run 9 rebuilt byte for byte from a clean checkout of 3c8c1de.
 
 Views
 -----
@@ -300,7 +301,8 @@ unread in the frozen block, become the weight of each beat's LLRs.
 Open points
 -----------
 
-The block is not signed off. Sign-off run 7 left these misses.
+The block is not signed off. Sign-off run 9 (the closing run, SIGNOFF PASS from the ``signoff``
+command) left this miss in the project's own clock check.
 
 .. list-table::
    :header-rows: 1
@@ -311,10 +313,6 @@ The block is not signed off. Sign-off run 7 left these misses.
    * - Clock slew at ``clkbuf_leaf_25_clk/A`` at SS (own clock script), 61.8 ps at TT and 62.8 ps at FF
      - 63.6 ps
      - 60 ps
-   * - Gate-level simulation, two of four seeds, from the testbench's AXI clock start (testbench
-       corrected after the run; the six functional checks then passed on run 7's database)
-     - 12 of 24
-     - every run passes
 
 *Apeldoorn-HARQ combiner slice*, section Status, adds one surviving mutant (mutant 102), an
 early-count compare that no input the interface allows can reach, and the choice of four banks

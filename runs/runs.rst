@@ -139,6 +139,16 @@ without the 4,643.8 um2 of macros.
      - 556 routing violations after five passes (504 Rect Only on M4 and M5)
      - not read
      - closure_run8
+   * - sign-off run 9, the closing run of the frozen block, clean checkout of 3c8c1de (flow of run 7)
+     - 778ba4c
+     - GDS, whole sign-off (SIGNOFF PASS) and own checks (clock slew fails)
+     - +7.5 (internal), +20.8 (output axi_arready)
+     - 0
+     - +2.8 ps (FF)
+     - 0
+     - 0 judged
+     - 7,705.9
+     - closure_run9
    * - ECO run 1, repetition weighting on a copy of run 7's database, clean checkout of 6fc8238
      - 778ba4c with the ECO's patches
      - ECO GDS, its whole sign-off, own checks and hand-off views

@@ -8,7 +8,7 @@ harq_combiner,exceptions,8
 harq_combiner,hold_slack_ns,0.002762
 harq_combiner,max_delays_ns,0.8889
 harq_combiner,period_ns,0.8889
-harq_combiner,power_mw,171.775
+harq_combiner,power_mw,171.77
 harq_combiner,setup_slack_ns,0.007461
 harq_combiner,synth_cells,48086
 harq_combiner,timed_endpoints,38262

@@ -11,35 +11,29 @@ core clock.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed database of sign-off run 7 (record "Port references, the AXI ready outputs
-and clock slew after the branches" in runs/), drawn by flow/layout_image.tcl: lane columns with
-mirrored macro pairs in the east, the ingest path in the west, the two single-port SRAMs in the
-southwest.
+The picture is the routed database of sign-off run 9 (record "Sign-off run 9: the closing run of the
+frozen block" in runs/), drawn by flow/layout_image.tcl: lane columns with mirrored macro pairs in
+the east, the ingest path in the west, the two single-port SRAMs in the southwest.
 
 ## Status
 
-The design is **not signed off**. Sign-off run 7 is `make signoff THREADS=12 SIGNOFF_ARGS=--record`
-on a clean checkout of 8709732 with an empty build folder (166 minutes). The `signoff` command
-passed 27 checks, slack and electrical among them, and failed gate-level simulation, and the own
-clock script failed on one pin. RTL freeze is at 778ba4c. The frozen outline, from that RTL's
-measured area (6,823.4 um2 of cells and 4,643.8 um2 of macros) at 53%, is a die of 185.49 x
+The design is **not signed off**: the `signoff` command passes the frozen block, and one of the
+project's own checks, clock slew, fails. Sign-off run 9 is `make signoff THREADS=12
+SIGNOFF_ARGS=--record` on a clean checkout of 3c8c1de with an empty build folder (146 minutes):
+SIGNOFF PASS with 28 checks passed, and the own checks pass except clock slew. Its database is byte
+for byte that of run 7, whose flow it runs. RTL freeze is at 778ba4c. The frozen outline, from that
+RTL's measured area (6,823.4 um2 of cells and 4,643.8 um2 of macros) at 53%, is a die of 185.49 x
 123.66 um (22,937.7 um2, 1.5:1) around a core of 181.17 x 119.34 um (53.04%).
 
-Misses of run 7, with their causes (records in runs/):
+The miss, with its cause (records in runs/):
 
-- Gate-level simulation failed every test at two of its four seeds: the testbench's AXI clock
-  counted a rising edge on the first core edge that the block's unreset divider does not always
-  give. The testbench is corrected in f5d9343, after which `signoff run --only
-  lock,design,bench,gatesim,mutants,coverage` on run 7's database passed all six checks (gatesim 24
-  of 24). The layout does not depend on the testbench, but no whole run of a clean checkout with
-  that testbench and an empty build folder has been completed yet.
 - Clock slew at every corner: 63.6 ps at SS (61.8 ps TT, 62.8 ps FF) at clkbuf_leaf_25_clk/A, limit
   60 ps, set by the wire to three far leaf buffers. Three attempts have been made: a repeater (run
   6), a second strong-buffer pass (run 7) and a rule of twice the width and spacing on the 54 clock
   nets longer than 30 um (run 8). Run 8's detailed routing could not clear the Rect Only
   violations that the wide wires leave on M4 and M5 (556 violations after five passes), so it was
-  stopped, and the flow is back to run 7's routing (its stage files equal those of 8709732). The
-  miss stands under its own row in signoff/pending.
+  stopped, and the flow is back to run 7's routing. The miss stands under its own row in
+  signoff/pending.
 
 Other open points:
 
@@ -110,7 +104,7 @@ Verilator 5, Rumur (Debian package `rumur`, for `make model` only) and pytest (D
 | `make model` | the two Murphi models (outside CI) |
 | `make handoff` | the hand-off views of the frozen block and of the ECO from their final databases and GDS into build/handoff/harq_combiner and build/handoff/harq_combiner_eco: GDS, two netlists, LEF abstract, Liberty views at SS, TT and FF for each mode, SPEF for each corner, SDC and the pin file (doc/integration.rst); `make handoff-views` and `make eco-handoff` build one of them |
 | `make eco-sources`, `make eco-model-tests` | a copy of the sources with the ECO's patches applied under build/eco/src, and the patched model's tests |
-| `make eco-gds` | the ECO on the frozen block's final database (which `make gds` must have built) into build/eco/flow: synthesis of the patched sources, the changed cones copied into the routed database, the new cells placed with every frozen cell locked, the new flops stitched, repair, every net routed again, the frozen flow's routed repair, a routed fix round (stage 5_2_fix, eco/fix_round.sh: delay buffers at hold endpoints within 5 ps at FF and faster threshold voltages for drivers within 20 ps of a slew limit, judged on the sign-off's extraction one corner and mode a session, then incremental routing), finish and the GDS |
+| `make eco-gds` | the ECO on the frozen block's final database (which `make gds` must have built) into build/eco/flow: synthesis of the patched sources, the changed cones copied into the routed database, the new cells placed with every frozen cell locked, the new flops stitched, repair, every net routed again, the frozen flow's routed repair, a routed fix round (stage 5_2_fix, eco/fix_round.sh: slower threshold voltages at hold endpoints within 5 ps at FF, faster ones for drivers within 20 ps of a slew limit, judged on the sign-off's extraction one corner and mode a session; delay buffers and incremental routing only for an endpoint that would still miss), finish and the GDS |
 | `make eco-signoff`, `make eco-own-checks` | the `signoff` run of the ECO (signoff/harq_combiner_eco.toml) and the own checks on its sources, database and parasitics |
 | `make signoff` | the frozen flow to GDS, its `signoff` run and own checks (`make own-checks`), then the ECO to GDS, its `signoff` run and own checks; `SIGNOFF_ARGS=--record` renews both rows of runs/signoff.csv |
 
