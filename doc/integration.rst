@@ -288,15 +288,40 @@ What the views lack is listed under Open points.
 ECO configuration
 -----------------
 
-This section will be filled in when the ECO lands. What is planned is the late change of
-*Specification of the HARQ combiner slice*, section Late ECO provision. The two ``in_rsvd`` pins,
-unread in the frozen block, become the weight of each beat's LLRs.
+The ECO configuration is the late change of *Specification of the HARQ combiner slice*, section
+Repetition weighting: the two ``in_rsvd`` pins, unread in the frozen block, carry each beat's
+weight, a right shift of 0 to 2 of its LLRs before they are combined. It is built on the frozen
+block's final database and delivered as ``harq_combiner`` too, with its views in
+``build/handoff/harq_combiner_eco`` under the same file names. The figures here are those of ECO
+run 2 (record *ECO run 2: the routed fix round on the closing database*), made on sign-off run 9's
+database, and of its views.
 
-- No pin moves. ``in_rsvd`` keeps its place on the west edge (pins 27 and 28 from the south end, on
-  M4 and M6), and the outline and macro placement stay.
-- The ECO configuration will build its own final database, and ``make handoff`` will write its views
-  from it with its own database, GDS, SDC list and output folder.
-- ``in_rsvd`` gains setup and hold arcs in the ECO views, and the frozen views have none.
+What stays:
+
+- The outline, every pin (shape, layer, position and order), the supply pins and straps, the 18
+  macros and every other placed cell of the frozen block keep their places; the ECO's own sign-off
+  checks ports, pins, pin order, outline, placement and clock tree against the frozen database.
+  The pin file lists the same pins at the same positions.
+- The clock tree's buffers and their places are the frozen block's, with the 18 new flops hung
+  on existing leaves; its wires were routed again with every other net. Insertion at SS is 340.1 ps (axi_clk 325.6 ps) against the frozen block's 341.7
+  ps, and the chip's tree can be balanced to either.
+- The port budgets and modes, the SDC files, the scan ports and the reset rules.
+
+What changes:
+
+- ``in_rsvd`` is read. It is sampled with the rest of the beat's tag and has the budget of the
+  other ``in_*`` inputs (445 ps of external delay in func). Its pins, 27 and 28 from the south end
+  of the west edge on M4 and M6, now have setup and hold arcs in the timing views.
+- 1,437 cells are added (18 flops among them) and 199 removed, against 55,338 standard cells; every
+  net is routed again (37,229 nets differ from the frozen wires), so the SPEF is the ECO's own.
+- The 18 new flops sit in the scan chains, which now hold 512 or 513 flops each; chain count,
+  ports and test mode are unchanged.
+- Timing at SS: setup +6.3 ps, AXI ready outputs +21.3 ps; hold +1.9 ps at FF. Power 173.08 mW
+  against 171.77 mW; IR drop 1.95% on VDD and 2.10% on VSS, as in the frozen block.
+
+The ECO configuration passes the ``signoff`` command (SIGNOFF PASS) and every own check, clock slew
+included (59.1 ps at SS at the pin where the frozen block misses, on a wire that the ECO routed
+again along another path).
 
 Open points
 -----------

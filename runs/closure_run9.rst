@@ -89,6 +89,6 @@ scaled to 900 x 600 pixels with ImageMagick.
 Not run
 -------
 
-- The hand-off views were not rebuilt in this run; the ECO run 2 record lists the views written
-  from this database.
+- ``make signoff`` does not build the hand-off views. They were written from a copy of this
+  build folder by ``make handoff`` in ECO run 2, and equal those of run 7 (record "ECO run 2").
 - No fourth attempt on the clock slew miss was made.

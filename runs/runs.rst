@@ -159,6 +159,16 @@ without the 4,643.8 um2 of macros.
      - 0 judged
      - 7,835.3
      - eco_run1
+   * - ECO run 2, routed fix round and the ECO's last stages on run 9's database, clean checkout of 22088da
+     - 778ba4c with the ECO's patches
+     - ECO GDS, its whole sign-off (SIGNOFF PASS), own checks and hand-off views
+     - +6.3
+     - 0
+     - +1.9 ps (FF)
+     - 0
+     - 0 judged
+     - 7,835.3
+     - eco_run2
 
 Open points
 -----------

@@ -13,3 +13,17 @@ harq_combiner,setup_slack_ns,0.007461
 harq_combiner,synth_cells,48086
 harq_combiner,timed_endpoints,38262
 harq_combiner,wire_length_um,450715
+harq_combiner_eco,bench_beats_per_kcycle,1000
+harq_combiner_eco,cell_area_um2,7835.32
+harq_combiner_eco,core_area_um2,21620.8
+harq_combiner_eco,die_area_um2,22937.7
+harq_combiner_eco,excepted_endpoints,8
+harq_combiner_eco,exceptions,8
+harq_combiner_eco,hold_slack_ns,0.001867
+harq_combiner_eco,max_delays_ns,0.8889
+harq_combiner_eco,period_ns,0.8889
+harq_combiner_eco,power_mw,173.079
+harq_combiner_eco,setup_slack_ns,0.006276
+harq_combiner_eco,synth_cells,49472
+harq_combiner_eco,timed_endpoints,38334
+harq_combiner_eco,wire_length_um,479170

@@ -42,32 +42,48 @@ Other open points:
   specification and the nearer count as placed.
 - The mutant check leaves one survivor (mutant 102), an early-count compare that only a received
   count of 31 reaches, which no input that the interface allows gives.
-- The late ECO (repetition weighting) is specified and reviewed (specification, section
-  "Repetition weighting"; design review rows 23 to 28). Its patches and physical flow are in eco/
-  (`make eco-gds`, `make eco-signoff`). On a copy of run 7's database (record "ECO run 1" in runs/)
-  it routed clean, and its `signoff` run failed hold at FF by 1.7 ps (scan_in[12]) and data slew at
-  one pin (0.3367 ns at SS, limit 0.32), with the record check not yet given an ECO row; the own
-  checks passed. The ECO is not signed off.
+- The frozen flow's routed repair (flow/route_repair*.tcl, flow/common.tcl) has three weaknesses,
+  found in ECO run 2: its hold step looks cells up by the timing tool's names, which find no cell
+  with a hierarchical name; its slew list keeps input pins only; and it reads the slew report
+  without `-no_line_splits`, so it skips a pin with a long name. The frozen flow is left as it is,
+  since its database is the closing one; the ECO's fix round does not share them.
+- The ECO fix round's branch with delay buffers and incremental routing has not completed a run:
+  its one trial stopped in the third detailed routing pass with DRT-1231 on an untouched pin (ECO
+  run 2). ECO run 2 needed only threshold-voltage swaps.
+- A whole `make signoff` builds the frozen block (about 146 minutes at 12 threads), signs it off
+  (20), then builds the ECO (about 160) and signs it off (20), one after the other: about six hours.
 
-| Target (specification) | Limit | Measured | Run |
+The late ECO (repetition weighting, specification section "Repetition weighting", design review
+rows 23 to 28) is built on the frozen block's final database by `make eco-gds` and judged by
+signoff/harq_combiner_eco.toml. ECO run 2 (record "ECO run 2" in runs/) ran its last stages on sign-off
+run 9's database on a clean checkout of 22088da: SIGNOFF PASS for harq_combiner_eco with 29 checks
+passed, frozen pins, outline, placement and clock tree kept, 1,437 cells added, 199 removed, none
+moved, and every own check passing. Its earlier stages are those of ECO run 1, whose inputs equal
+run 9's byte for byte. No single `make signoff` of one commit has yet built both configurations
+from an empty build folder, so release 1.0 is not declared.
+
+Frozen-block figures are from sign-off run 9 and ECO figures from ECO run 2, unless the row names
+another run.
+
+| Target (specification) | Limit | Frozen block | ECO |
 |---|---|---|---|
-| Clock | 888.9 ps | setup +7.5 ps at SS, AXI ready outputs +20.8 ps | sign-off run 7 |
-| Hold | no violation at any corner | +2.8 ps at FF, +7.7 ps at SS and TT | sign-off run 7 |
-| Throughput | 1000 beats per 1000 cycles | 1000 | sign-off run 7, bench run `workload` |
-| Latency, ingest port to accumulator write | at most 9 cycles | 8 cycles | latency script, run 7 |
-| Cells | about 50,000 and 18 SRAM macros | 48,086 at synthesis, 55,338 standard cells routed without taps and fill, 18 macros | sign-off run 7, design figures |
-| Starting utilisation | 53% | 53.04% at floorplan, 57.66% routed | floorplan report and design figures, run 7 |
-| Outline | 1.5:1, die area goal at most 22,954 um2 | die 185.49 x 123.66 um (1.5000), 22,938 um2 | sign-off run 7 |
-| SLVT share | at most 28% of cells | 16.67% | design figures, run 7 |
-| Clock uncertainty, OCV | 27 ps setup, 8 ps hold, 5% | applied in every timing run | constraints |
-| Insertion delay | 350 ps (420 through the divider) | 341.7 ps at SS (axi_clk 324.4 ps), 271.9 ps at TT | clock script, run 7 parasitics |
-| Skew | 80 ps | 63.6 ps (clk), 3.3 ps (axi_clk) at SS | clock script, run 7 parasitics |
-| Clock slew | 60 ps (SDC, clock path) | 63.6 ps at one pin at SS, 61.8 ps at TT, 62.8 ps at FF | clock script, run 7 parasitics |
-| Data slew | 320 ps (library) | no pin over | sign-off run 7 |
-| Static IR drop | at most 3% per rail | 1.95% VDD, 2.10% VSS (estimates: the SRAM power is the specification's figure) | sign-off run 7 |
-| Power | | 171.78 mW | sign-off run 7 |
-| Scan | 16 chains | 16 chains shift through | scan shift, run 7 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed (clock nets M4 to M7), supply pins on M9 | sign-off run 7 |
+| Clock | 888.9 ps | setup +7.5 ps at SS, AXI ready outputs +20.8 ps (sign-off run 9) | setup +6.3 ps at SS, AXI ready outputs +21.3 ps (ECO run 2) |
+| Hold | no violation at any corner | +2.8 ps at FF, +7.7 ps at SS and TT (sign-off run 9) | +1.9 ps at FF, +9.0 ps at TT, +17.0 ps at SS (ECO run 2) |
+| Throughput | 1000 beats per 1000 cycles | 1000 (sign-off run 9, bench run `workload`) | 1000 (ECO run 2, bench run `workload`) |
+| Latency, ingest port to accumulator write | at most 9 cycles | 8 cycles (latency script, run 9) | 8 cycles (latency script, ECO run 2) |
+| Cells | about 50,000 and 18 SRAM macros | 48,086 at synthesis, 55,338 standard cells routed without taps and fill, 18 macros (sign-off run 9, design figures) | 49,472 at synthesis, 56,576 routed, 18 macros (ECO run 2) |
+| Starting utilisation | 53% | 53.04% at floorplan, 57.66% routed (floorplan report and design figures, run 9) | outline kept, 58.26% routed (ECO run 2) |
+| Outline | 1.5:1, die area goal at most 22,954 um2 | die 185.49 x 123.66 um (1.5000), 22,938 um2 (sign-off run 9) | the same, frozen check (ECO run 2) |
+| SLVT share | at most 28% of cells | 16.67% (design figures, run 9) | 16.79% (ECO run 2) |
+| Clock uncertainty, OCV | 27 ps setup, 8 ps hold, 5% | applied in every timing run (constraints) | the same constraints |
+| Insertion delay | 350 ps (420 through the divider) | 341.7 ps at SS (axi_clk 324.4 ps), 271.9 ps at TT (clock script, run 9) | 340.1 ps at SS (axi_clk 325.6 ps), 270.2 ps at TT (clock script, ECO run 2) |
+| Skew | 80 ps | 63.6 ps (clk), 3.3 ps (axi_clk) at SS (clock script, run 9) | 61.9 ps (clk), 4.0 ps (axi_clk) at SS (ECO run 2) |
+| Clock slew | 60 ps (SDC, clock path) | **63.6 ps** at one pin at SS, 61.8 ps at TT, 62.8 ps at FF (clock script, run 9): the listed miss | 59.1 ps at SS, 57.3 ps at TT, 58.2 ps at FF, at the same pin (clock script, ECO run 2) |
+| Data slew | 320 ps (library) | worst 314.5 ps, no pin over (sign-off run 9) | worst 309.7 ps, no pin over (ECO run 2) |
+| Static IR drop | at most 3% per rail | 1.95% VDD, 2.10% VSS (sign-off run 9; estimates: the SRAM power is the specification's figure) | 1.95% VDD, 2.10% VSS (ECO run 2) |
+| Power | | 171.77 mW (sign-off run 9) | 173.08 mW (ECO run 2) |
+| Scan | 16 chains | 16 chains shift through (scan shift, run 9) | 16 chains with the 18 new flops shift through (ECO run 2) |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed (clock nets M4 to M7), supply pins on M9 (sign-off run 9) | the same (ECO run 2) |
 
 ## Layout of the repository
 
