@@ -1,6 +1,10 @@
 CONFIG := signoff/harq_combiner.toml
 THREADS ?= 8
 FUNCTIONAL_JOBS ?= $(THREADS)
+# Parallel sessions of the own clock script, and of the frozen block's sign-off while the ECO's
+# flow runs beside it in make signoff (THREADS for the ECO, these on the remaining cores).
+OWN_JOBS ?= 4
+SIGNOFF_SIDE_JOBS ?= 3
 NUM_BANKS ?= 4
 
 .PHONY: all test bench functional early model model-tests check-floorplan own-checks signoff handoff clean
@@ -49,23 +53,28 @@ own-checks:
 	$(PYTHON) scripts/scan_shift.py $(OWN_DB) $(OWN_DIR)/scan || failed="$$failed scan"; \
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/design_figures.py $(OWN_DB) \
 	  || failed="$$failed figures"; \
-	THREADS=2 JOBS=4 SEQ_LIB_DIR=$(abspath $(TIMING_LIB_DIR)) scripts/clock_tree.sh $(OWN_DB) $(OWN_DIR)/clock $(SIGNOFF_DIR)/parasitics \
+	THREADS=2 JOBS=$(OWN_JOBS) SEQ_LIB_DIR=$(abspath $(TIMING_LIB_DIR)) scripts/clock_tree.sh $(OWN_DB) $(OWN_DIR)/clock $(SIGNOFF_DIR)/parasitics \
 	  || failed="$$failed clock"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # SIGN-OFF
-# make signoff signs off the frozen block, then builds the ECO from the frozen block's final
-# database and signs it off, and runs the own checks on both. Each part runs even when an earlier
-# one failed, except that the ECO needs its GDS, and the target fails at the end if any failed.
-# The own checks read the parasitics that the sign-off wrote.
+# make signoff signs off the frozen block and builds the ECO from the frozen block's final database
+# side by side: the ECO's flow takes THREADS, and the frozen block's sign-off and own checks the
+# remaining cores (SIGNOFF_SIDE_JOBS, one clock session at a time). The ECO is then signed off
+# and its own checks run. Each part runs even when another failed, except that the ECO needs its
+# GDS, and the target fails at the end if any failed. The own checks read the parasitics that
+# the sign-off wrote. The ECO's flow log is build/eco/gds.log.
 signoff: gds
-	@failed=""; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if $(MAKE) --no-print-directory eco-gds; then \
+	@mkdir -p $(ECO_DIR); failed=""; \
+	$(MAKE) --no-print-directory eco-gds > $(ECO_DIR)/gds.log 2>&1 & eco=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks OWN_JOBS=1 || failed="$$failed own-checks"; \
+	echo "waiting for the ECO's flow (build/eco/gds.log)"; \
+	if wait $$eco; then \
+	  tail -3 $(ECO_DIR)/gds.log; \
 	  $(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	  $(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
-	else failed="$$failed eco-gds"; fi; \
+	else tail -40 $(ECO_DIR)/gds.log; failed="$$failed eco-gds"; fi; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "frozen block and ECO signed off"
 
 # HAND-OFF

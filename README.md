@@ -50,8 +50,11 @@ Other open points:
 - The ECO fix round's branch with delay buffers and incremental routing has not completed a run:
   its one trial stopped in the third detailed routing pass with DRT-1231 on an untouched pin (ECO
   run 2). ECO run 2 needed only threshold-voltage swaps.
-- A whole `make signoff` builds the frozen block (about 146 minutes at 12 threads), signs it off
-  (20), then builds the ECO (about 160) and signs it off (20), one after the other: about six hours.
+- A whole `make signoff` takes about five and a half hours at 12 threads by the stage times of runs 9
+  and ECO runs 1 and 2: the frozen block (146 minutes), the ECO's flow (about 160, its routing 104
+  and the fix round 37) beside the frozen block's sign-off and own checks, then the ECO's sign-off
+  and own checks (20). The side-by-side order has been run once with `SIGNOFF_ARGS="--only lock"` on
+  a built folder, not as a whole run.
 
 The late ECO (repetition weighting, specification section "Repetition weighting", design review
 rows 23 to 28) is built on the frozen block's final database by `make eco-gds` and judged by
@@ -122,6 +125,6 @@ Verilator 5, Rumur (Debian package `rumur`, for `make model` only) and pytest (D
 | `make eco-sources`, `make eco-model-tests` | a copy of the sources with the ECO's patches applied under build/eco/src, and the patched model's tests |
 | `make eco-gds` | the ECO on the frozen block's final database (which `make gds` must have built) into build/eco/flow: synthesis of the patched sources, the changed cones copied into the routed database, the new cells placed with every frozen cell locked, the new flops stitched, repair, every net routed again, the frozen flow's routed repair, a routed fix round (stage 5_2_fix, eco/fix_round.sh: slower threshold voltages at hold endpoints within 5 ps at FF, faster ones for drivers within 20 ps of a slew limit, judged on the sign-off's extraction one corner and mode a session; delay buffers and incremental routing only for an endpoint that would still miss), finish and the GDS |
 | `make eco-signoff`, `make eco-own-checks` | the `signoff` run of the ECO (signoff/harq_combiner_eco.toml) and the own checks on its sources, database and parasitics |
-| `make signoff` | the frozen flow to GDS, its `signoff` run and own checks (`make own-checks`), then the ECO to GDS, its `signoff` run and own checks; `SIGNOFF_ARGS=--record` renews both rows of runs/signoff.csv |
+| `make signoff` | the frozen flow to GDS; then its `signoff` run and own checks (`make own-checks`) on three cores beside the ECO's flow to GDS on THREADS (log in build/eco/gds.log); then the ECO's `signoff` run and own checks; `SIGNOFF_ARGS=--record` renews both rows of runs/signoff.csv |
 
 `build/` is the working folder and is never committed.
