@@ -11,7 +11,9 @@ place, power, clock and time the block.
 ``make handoff`` writes the views of the frozen block and of the ECO configuration from the final
 databases and GDS that ``make gds`` and ``make eco-gds`` left, and never runs a flow itself. The
 frozen block's figures below were read from the views of sign-off run 7's final database (clean
-checkout of 8709732), which sign-off run 9 rebuilt byte for byte from a clean checkout of 3c8c1de.
+checkout of 8709732), which sign-off run 9 (clean checkout of 3c8c1de) and the release run of
+release 1.0 (clean checkout of e8cb61a, record *Release run 1.0*) rebuilt byte for byte; the
+release run's views equal run 7's but for the dates in the GDS and SPEF headers.
 
 Views
 -----
@@ -294,7 +296,8 @@ weight, a right shift of 0 to 2 of its LLRs before they are combined. It is buil
 block's final database and delivered as ``harq_combiner`` too, with its views in
 ``build/handoff/harq_combiner_eco`` under the same file names. The figures here are those of ECO
 run 2 (record *ECO run 2: the routed fix round on the closing database*), made on sign-off run 9's
-database, and of its views.
+database, and of its views; the release run of release 1.0 (record *Release run 1.0*) rebuilt the
+ECO's databases byte for byte from an empty build folder and gave the same figures.
 
 What stays:
 
@@ -326,8 +329,9 @@ again along another path).
 Open points
 -----------
 
-The block is not signed off. Sign-off run 9 (the closing run, SIGNOFF PASS from the ``signoff``
-command) left this miss in the project's own clock check.
+The frozen block is not signed off. The release run of release 1.0 (SIGNOFF PASS from the
+``signoff`` command for both configurations) left this miss in the project's own clock check of the
+frozen block, with the figures of sign-off run 9; the ECO configuration passes that check.
 
 .. list-table::
    :header-rows: 1

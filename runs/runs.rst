@@ -169,6 +169,16 @@ without the 4,643.8 um2 of macros.
      - 0 judged
      - 7,835.3
      - eco_run2
+   * - release run 1.0, make signoff of e8cb61a from an empty build folder: frozen block and ECO
+     - 778ba4c, and with the ECO's patches
+     - GDS of both, both whole sign-offs (SIGNOFF PASS for both), own checks of both (frozen clock slew fails)
+     - frozen +7.5 (internal), +20.8 (output); ECO +6.3, +21.3
+     - 0
+     - frozen +2.8 ps, ECO +1.9 ps (FF)
+     - 0
+     - 0 judged
+     - frozen 7,705.9, ECO 7,835.3
+     - release_run
 
 Open points
 -----------

@@ -11,32 +11,77 @@ core clock.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed database of sign-off run 9 (record "Sign-off run 9: the closing run of the
-frozen block" in runs/), drawn by flow/layout_image.tcl: lane columns with mirrored macro pairs in
-the east, the ingest path in the west, the two single-port SRAMs in the southwest.
+The picture is the frozen block's routed database from the release run (record "Release run 1.0"
+in runs/), drawn by flow/layout_image.tcl: lane columns with mirrored macro pairs in the east, the
+ingest path in the west, the two single-port SRAMs in the southwest.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**: the `signoff` command passes the frozen block, and one of the
-project's own checks, clock slew, fails. Sign-off run 9 is `make signoff THREADS=12
-SIGNOFF_ARGS=--record` on a clean checkout of 3c8c1de with an empty build folder (146 minutes):
-SIGNOFF PASS with 28 checks passed, and the own checks pass except clock slew. Its database is byte
-for byte that of run 7, whose flow it runs. RTL freeze is at 778ba4c. The frozen outline, from that
-RTL's measured area (6,823.4 um2 of cells and 4,643.8 um2 of macros) at 53%, is a die of 185.49 x
-123.66 um (22,937.7 um2, 1.5:1) around a core of 181.17 x 119.34 um (53.04%).
+Release 1.0 is commit e8cb61a. Its figures come from one run, the release run: `make signoff
+THREADS=12 SIGNOFF_ARGS=--record` on a clean checkout of e8cb61a with an empty build folder
+(281 minutes), which built the frozen block from the RTL to GDS, signed it off and ran its own
+checks, built the ECO on the frozen block's final database, and signed off the ECO and ran its own
+checks; `make handoff-views` and `make eco-handoff`, the two parts of `make handoff`, then wrote the
+views of both from the same folder. The run was made without
+`--release`, because signoff/pending holds one row, the own clock slew miss below.
 
-The miss, with its cause (records in runs/):
+| Configuration | `signoff` command | Own checks | Verdict |
+|---|---|---|---|
+| Frozen block (signoff/harq_combiner.toml) | SIGNOFF PASS, 28 passed | all pass except clock slew: 63.6 ps at SS at clkbuf_leaf_25_clk/A, limit 60 ps | **not signed off**: one listed miss |
+| ECO, repetition weighting (signoff/harq_combiner_eco.toml) | SIGNOFF PASS, 29 passed | all pass | signed off |
 
-- Clock slew at every corner: 63.6 ps at SS (61.8 ps TT, 62.8 ps FF) at clkbuf_leaf_25_clk/A, limit
-  60 ps, set by the wire to three far leaf buffers. Three attempts have been made: a repeater (run
-  6), a second strong-buffer pass (run 7) and a rule of twice the width and spacing on the 54 clock
-  nets longer than 30 um (run 8). Run 8's detailed routing could not clear the Rect Only
-  violations that the wide wires leave on M4 and M5 (556 violations after five passes), so it was
-  stopped, and the flow is back to run 7's routing. The miss stands under its own row in
-  signoff/pending.
+The frozen block's miss is the project's own clock slew check at every corner: 63.6 ps at SS (61.8
+ps TT, 62.8 ps FF) at clkbuf_leaf_25_clk/A, limit 60 ps, set by the wire from one branch buffer to
+three far leaf buffers. Three attempts were made: a repeater (sign-off run 6), a second
+strong-buffer pass (run 7) and twice the width and spacing on the 54 clock nets longer than 30 um
+(run 8, whose detailed routing could not clear the Rect Only violations that the wide wires leave
+on M4 and M5, so it was stopped). The miss stands under its own row in signoff/pending. The ECO
+routes every net again, and the same pin reads 59.1 ps there; that comes from the router, not from a
+change to the tree, and is not counted as a fix of the frozen block.
 
-Other open points:
+Every figure in the table is from the release run (record "Release run 1.0" in runs/); the part of
+the run that measured it is named in brackets. The release run rebuilt sign-off run 9's frozen
+databases and ECO run 2's ECO databases byte for byte, and its sign-off reports and own checks give
+the same figures, so the worst paths and pins named in those two records hold for it.
 
+| Target (specification) | Limit | Frozen block | ECO |
+|---|---|---|---|
+| Clock | 888.9 ps | setup +7.5 ps at SS, AXI ready outputs +20.8 ps (sign-off) | setup +6.3 ps at SS, AXI ready outputs +21.3 ps (sign-off) |
+| Hold | no violation at any corner | +2.8 ps at FF, +7.7 ps at SS and TT (sign-off) | +1.9 ps at FF, +9.0 ps at TT, +17.0 ps at SS (sign-off) |
+| Throughput | 1000 beats per 1000 cycles | 1000 (sign-off, bench run `workload`) | 1000 (sign-off, bench run `workload`) |
+| Latency, ingest port to accumulator write | at most 9 cycles | 8 cycles (latency script) | 8 cycles (latency script) |
+| Cells | about 50,000 and 18 SRAM macros | 48,086 at synthesis, 55,338 standard cells routed without taps and fill, 18 macros (sign-off, design figures) | 49,472 at synthesis, 56,576 routed, 18 macros (sign-off, design figures) |
+| Starting utilisation | 53% | 53.04% at floorplan, 57.66% routed (floorplan report, design figures) | outline kept, 58.26% routed (design figures) |
+| Outline | 1.5:1, die area goal at most 22,954 um2 | die 185.49 x 123.66 um (1.5000), 22,938 um2 (sign-off) | the same (sign-off, frozen check) |
+| SLVT share | at most 28% of cells | 16.67% (design figures) | 16.79% (design figures) |
+| Clock uncertainty, OCV | 27 ps setup, 8 ps hold, 5% | applied in every timing run (constraints) | the same constraints |
+| Insertion delay | 350 ps (420 through the divider) | 341.7 ps at SS (axi_clk 324.4 ps), 271.9 ps at TT (clock script) | 340.1 ps at SS (axi_clk 325.6 ps), 270.2 ps at TT (clock script) |
+| Skew | 80 ps | 63.6 ps (clk), 3.3 ps (axi_clk) at SS (clock script) | 61.9 ps (clk), 4.0 ps (axi_clk) at SS (clock script) |
+| Clock slew | 60 ps (SDC, clock path) | **63.6 ps** at one pin at SS, 61.8 ps at TT, 62.8 ps at FF (clock script): the listed miss | 59.1 ps at SS, 57.3 ps at TT, 58.2 ps at FF, at the same pin (clock script) |
+| Data slew | 320 ps (library) | worst 314.5 ps, no pin over (sign-off) | worst 309.7 ps, no pin over (sign-off) |
+| Static IR drop | at most 3% per rail | 1.95% VDD, 2.10% VSS (sign-off; estimates: the SRAM power is the specification's figure) | 1.95% VDD, 2.10% VSS (sign-off) |
+| Power | | 171.77 mW (sign-off) | 173.08 mW (sign-off) |
+| Scan | 16 chains | 16 chains shift through (scan shift) | 16 chains with the 18 new flops shift through (scan shift) |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed (clock nets M4 to M7), supply pins on M9 (sign-off) | the same (sign-off) |
+| Size of the change | | | 1,437 cells added, 199 removed, 22 resized, none moved, 37,229 nets rerouted (sign-off, frozen check) |
+
+The frozen outline, from the frozen RTL's measured area (6,823.4 um2 of cells and 4,643.8 um2 of
+macros) at 53%, is a die of 185.49 x 123.66 um (22,937.7 um2, 1.5:1) around a core of 181.17 x
+119.34 um (53.04%). RTL freeze is at 778ba4c. The late ECO (repetition weighting, specification
+section "Repetition weighting", design review rows 23 to 28) is built on the frozen block's final
+database by `make eco-gds`; its patches are in eco/.
+
+### Closed
+
+- Both configurations pass the `signoff` command: SIGNOFF PASS for harq_combiner and
+  harq_combiner_eco in the release run.
+- The ECO passes every own check, and keeps the frozen pins, pin order, outline, placement and
+  clock tree (the sign-off's frozen check, 7 of 7).
+- The frozen block passes every own check but clock slew.
+
+### Open
+
+- The frozen block's clock slew miss above.
 - Four banks are built although five come nearer 50,000 cells by the synthesis count alone (44,012,
   48,576 and 49,762 cells at three, four and five banks); four give the 18 macros of the
   specification and the nearer count as placed.
@@ -49,44 +94,17 @@ Other open points:
   since its database is the closing one; the ECO's fix round does not share them.
 - The ECO fix round's branch with delay buffers and incremental routing has not completed a run:
   its one trial stopped in the third detailed routing pass with DRT-1231 on an untouched pin (ECO
-  run 2). ECO run 2 needed only threshold-voltage swaps.
-- A whole `make signoff` takes about five and a half hours at 12 threads by the stage times of runs 9
-  and ECO runs 1 and 2: the frozen block (146 minutes), the ECO's flow (about 160, its routing 104
-  and the fix round 37) beside the frozen block's sign-off and own checks, then the ECO's sign-off
-  and own checks (20). The side-by-side order has been run once with `SIGNOFF_ARGS="--only lock"` on
-  a built folder, not as a whole run.
+  run 2). The release run, like ECO run 2, needed only threshold-voltage swaps.
+- The ECO's hold margin at FF is +1.9 ps; the sign-off judges no margin.
+- The hand-off views were not read into a chip-level run.
 
-The late ECO (repetition weighting, specification section "Repetition weighting", design review
-rows 23 to 28) is built on the frozen block's final database by `make eco-gds` and judged by
-signoff/harq_combiner_eco.toml. ECO run 2 (record "ECO run 2" in runs/) ran its last stages on sign-off
-run 9's database on a clean checkout of 22088da: SIGNOFF PASS for harq_combiner_eco with 29 checks
-passed, frozen pins, outline, placement and clock tree kept, 1,437 cells added, 199 removed, none
-moved, and every own check passing. Its earlier stages are those of ECO run 1, whose inputs equal
-run 9's byte for byte. No single `make signoff` of one commit has yet built both configurations
-from an empty build folder, so release 1.0 is not declared.
+## Hand-off views
 
-Frozen-block figures are from sign-off run 9 and ECO figures from ECO run 2, unless the row names
-another run.
-
-| Target (specification) | Limit | Frozen block | ECO |
-|---|---|---|---|
-| Clock | 888.9 ps | setup +7.5 ps at SS, AXI ready outputs +20.8 ps (sign-off run 9) | setup +6.3 ps at SS, AXI ready outputs +21.3 ps (ECO run 2) |
-| Hold | no violation at any corner | +2.8 ps at FF, +7.7 ps at SS and TT (sign-off run 9) | +1.9 ps at FF, +9.0 ps at TT, +17.0 ps at SS (ECO run 2) |
-| Throughput | 1000 beats per 1000 cycles | 1000 (sign-off run 9, bench run `workload`) | 1000 (ECO run 2, bench run `workload`) |
-| Latency, ingest port to accumulator write | at most 9 cycles | 8 cycles (latency script, run 9) | 8 cycles (latency script, ECO run 2) |
-| Cells | about 50,000 and 18 SRAM macros | 48,086 at synthesis, 55,338 standard cells routed without taps and fill, 18 macros (sign-off run 9, design figures) | 49,472 at synthesis, 56,576 routed, 18 macros (ECO run 2) |
-| Starting utilisation | 53% | 53.04% at floorplan, 57.66% routed (floorplan report and design figures, run 9) | outline kept, 58.26% routed (ECO run 2) |
-| Outline | 1.5:1, die area goal at most 22,954 um2 | die 185.49 x 123.66 um (1.5000), 22,938 um2 (sign-off run 9) | the same, frozen check (ECO run 2) |
-| SLVT share | at most 28% of cells | 16.67% (design figures, run 9) | 16.79% (ECO run 2) |
-| Clock uncertainty, OCV | 27 ps setup, 8 ps hold, 5% | applied in every timing run (constraints) | the same constraints |
-| Insertion delay | 350 ps (420 through the divider) | 341.7 ps at SS (axi_clk 324.4 ps), 271.9 ps at TT (clock script, run 9) | 340.1 ps at SS (axi_clk 325.6 ps), 270.2 ps at TT (clock script, ECO run 2) |
-| Skew | 80 ps | 63.6 ps (clk), 3.3 ps (axi_clk) at SS (clock script, run 9) | 61.9 ps (clk), 4.0 ps (axi_clk) at SS (ECO run 2) |
-| Clock slew | 60 ps (SDC, clock path) | **63.6 ps** at one pin at SS, 61.8 ps at TT, 62.8 ps at FF (clock script, run 9): the listed miss | 59.1 ps at SS, 57.3 ps at TT, 58.2 ps at FF, at the same pin (clock script, ECO run 2) |
-| Data slew | 320 ps (library) | worst 314.5 ps, no pin over (sign-off run 9) | worst 309.7 ps, no pin over (ECO run 2) |
-| Static IR drop | at most 3% per rail | 1.95% VDD, 2.10% VSS (sign-off run 9; estimates: the SRAM power is the specification's figure) | 1.95% VDD, 2.10% VSS (ECO run 2) |
-| Power | | 171.77 mW (sign-off run 9) | 173.08 mW (ECO run 2) |
-| Scan | 16 chains | 16 chains shift through (scan shift, run 9) | 16 chains with the 18 new flops shift through (ECO run 2) |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed (clock nets M4 to M7), supply pins on M9 (sign-off run 9) | the same (ECO run 2) |
+`make handoff` (after `make signoff`, or `make gds` and `make eco-gds`) writes the views of both
+configurations into build/handoff/harq_combiner and build/handoff/harq_combiner_eco: GDS, two
+netlists, LEF abstract, Liberty views at SS, TT and FF for each mode, SPEF for each corner, SDC by
+mode and the pin file. `make handoff-views` and `make eco-handoff` build one of them. The views are
+described in doc/integration.rst and are never committed.
 
 ## Layout of the repository
 
@@ -118,13 +136,13 @@ Verilator 5, Rumur (Debian package `rumur`, for `make model` only) and pytest (D
 |---|---|
 | `make test` | the test command that CI runs: model tests (frozen and with the ECO patches), `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, `signoff run --early` on that database, and the floorplan and scan check |
 | `make place` | synthesis through detailed placement in build/flow |
-| `make gds` | the whole flow to `build/flow/6_final.odb` and `6_final.gds`, with the routed timing repair (threshold-voltage swaps on the routed database) as stage 5_3 (flow/route_repair.sh); about three hours on this machine |
+| `make gds` | the whole flow to `build/flow/6_final.odb` and `6_final.gds`, with the routed timing repair (threshold-voltage swaps on the routed database) as stage 5_3 (flow/route_repair.sh); 146 minutes in sign-off run 9 and 117 in the release run, at 12 threads on this machine |
 | `make bench` | the testbench on the RTL under `signoff` |
 | `make model` | the two Murphi models (outside CI) |
 | `make handoff` | the hand-off views of the frozen block and of the ECO from their final databases and GDS into build/handoff/harq_combiner and build/handoff/harq_combiner_eco: GDS, two netlists, LEF abstract, Liberty views at SS, TT and FF for each mode, SPEF for each corner, SDC and the pin file (doc/integration.rst); `make handoff-views` and `make eco-handoff` build one of them |
 | `make eco-sources`, `make eco-model-tests` | a copy of the sources with the ECO's patches applied under build/eco/src, and the patched model's tests |
 | `make eco-gds` | the ECO on the frozen block's final database (which `make gds` must have built) into build/eco/flow: synthesis of the patched sources, the changed cones copied into the routed database, the new cells placed with every frozen cell locked, the new flops stitched, repair, every net routed again, the frozen flow's routed repair, a routed fix round (stage 5_2_fix, eco/fix_round.sh: slower threshold voltages at hold endpoints within 5 ps at FF, faster ones for drivers within 20 ps of a slew limit, judged on the sign-off's extraction one corner and mode a session; delay buffers and incremental routing only for an endpoint that would still miss), finish and the GDS |
 | `make eco-signoff`, `make eco-own-checks` | the `signoff` run of the ECO (signoff/harq_combiner_eco.toml) and the own checks on its sources, database and parasitics |
-| `make signoff` | the frozen flow to GDS; then its `signoff` run and own checks (`make own-checks`) on three cores beside the ECO's flow to GDS on THREADS (log in build/eco/gds.log); then the ECO's `signoff` run and own checks; `SIGNOFF_ARGS=--record` renews both rows of runs/signoff.csv |
+| `make signoff` | the frozen flow to GDS; then its `signoff` run and own checks (`make own-checks`) on three cores beside the ECO's flow to GDS on THREADS (log in build/eco/gds.log); then the ECO's `signoff` run and own checks; `SIGNOFF_ARGS=--record` renews both rows of runs/signoff.csv; 281 minutes at `THREADS=12` in the release run; it fails while the frozen block's clock slew miss stands |
 
 `build/` is the working folder and is never committed.
