@@ -7,7 +7,7 @@ OWN_JOBS ?= 4
 SIGNOFF_SIDE_JOBS ?= 3
 NUM_BANKS ?= 4
 
-.PHONY: all test bench functional early model model-tests check-floorplan own-checks signoff handoff clean
+.PHONY: all test bench functional early model model-tests check-floorplan own-checks signoff handoff picture clean
 
 all: gds
 
@@ -76,6 +76,15 @@ signoff: gds
 	  $(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
 	else tail -40 $(ECO_DIR)/gds.log; failed="$$failed eco-gds"; fi; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "frozen block and ECO signed off"
+
+# README PICTURE
+# The final database with the cells coloured by unit and the clock nets drawn over them. The
+# target reads the database and never builds it.
+PICTURE_DB ?= $(FLOW_DIR)/6_final.odb
+PICTURE_OUT ?= build/picture/layout.png
+picture:
+	@mkdir -p $(dir $(PICTURE_OUT))
+	$(OPENROAD) -no_init -no_splash -threads 2 -exit -python scripts/layout_picture.py $(PICTURE_DB) $(PICTURE_OUT)
 
 # HAND-OFF
 # The views of both configurations (flow/handoff.mk). Each reads its final database and GDS.

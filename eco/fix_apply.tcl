@@ -248,7 +248,7 @@ puts $report "slew drivers left  [llength $slew_left] $slew_left"
 puts $report "diode rounds       $diode_rounds"
 puts $report "routing violations $violations"
 puts $report "antenna nets       $antenna_nets"
-puts $report "run time           [expr {[clock seconds] - $start}] s"
+puts $report "edit session       [expr {[clock seconds] - $start}] s"
 close $report
 puts [exec cat [file rootname $::env(OUT_DB)].rpt]
 if {$violations} {

@@ -6,6 +6,7 @@ set -euo pipefail
 stem=${OUT_DB%.odb}
 half=$(( THREADS > 1 ? THREADS / 2 : 1 ))
 openroad_cmd="openroad -no_init -no_splash -exit"
+start=$SECONDS
 
 extract() {
   DB=$1 SPEF=$2 $openroad_cmd -threads "$THREADS" eco/fix_extract.tcl
@@ -44,5 +45,8 @@ extract "$OUT_DB" "${stem}_after.spef"
 list_sessions after "${stem}_after.spef" "$OUT_DB"
 
 # REPORT
+# The edit session reports its own time only. The stage's time covers both extractions and the
+# eight timing sessions as well.
 $PYTHON eco/fix_report.py "$stem" >> "$stem.rpt"
+echo "run time           $((SECONDS - start)) s" >> "$stem.rpt"
 cat "$stem.rpt"

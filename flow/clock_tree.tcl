@@ -565,11 +565,93 @@ global_connect
 detailed_placement -max_displacement {50 40}
 check_placement -verbose
 
+# FAR LOADS
+# The macro branches put their first delay buffers beside the inner buffer that feeds them, while
+# the same net may go on to leaf buffers far away. In release 1.0 clkbuf_2_2__f_clk drove seven
+# buffers within 18 um and three leaf buffers 50 to 63 um east. Routed, the far leaves slewed at
+# 63.6 ps, against 45.2 ps estimated from placement and 53.6 ps from global routing, although the
+# routed wire's resistance and capacitance were within 5% of the global routing's. The near loads
+# hang their capacitance on the start of the far loads' wire. An inner net with loads beside its
+# driver and beyond CLOCK_FAR_LOAD_UM gives the far loads a driver of their own: the same cell on
+# the same input net, halfway from the input's driver to the far loads' centre. The far loads
+# gain no stage and see a shorter, lighter wire, so their edge and their arrival both come
+# earlier.
+proc split_far_loads {} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(clkbuf|delaybuf)_} $name] || [regexp {^clkbuf_(port|trunk)} $name] ||
+        ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [pin_location [$inst findITerm Y]] driver_x driver_y
+    set near {}
+    set far {}
+    set inner 1
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set inner 0
+        break
+      }
+      lassign [pin_location $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(CLOCK_FAR_LOAD_UM)} {
+        lappend far $iterm
+      } else {
+        lappend near $iterm
+      }
+    }
+    if {!$inner || ![llength $far] || ![llength $near]} {
+      continue
+    }
+    set far_x 0.0
+    set far_y 0.0
+    set far_pins {}
+    foreach iterm $far {
+      lassign [pin_location $iterm] x y
+      set far_x [expr {$far_x + $x / [llength $far]}]
+      set far_y [expr {$far_y + $y / [llength $far]}]
+      lappend far_pins [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+    set before {}
+    foreach pin $far_pins {
+      lappend before [format %.1f [get_property [get_pins $pin] slew_max]]
+    }
+    lassign [pin_location [$input getFirstOutput]] source_x source_y
+    set x [expr {($source_x + $far_x) / 2}]
+    set y [expr {($source_y + $far_y) / 2}]
+    set clone [add_buffer ${name}_far [$inst getMaster] $input $x $y]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect [[$clone findITerm Y] getNet]
+    }
+    estimate_parasitics -placement
+    set after {}
+    foreach pin $far_pins {
+      lappend after [format %.1f [get_property [get_pins $pin] slew_max]]
+    }
+    puts [format "far loads: %d of %d loads of %s to %s at (%.1f, %.1f), slew %s -> %s ps" [llength $far] \
+      [expr {[llength $far] + [llength $near]}] $name [$clone getName] $x $y $before $after]
+    incr split
+  }
+  puts "far loads: $split nets split"
+}
+
 # SLEW AFTER THE BRANCHES
 # The macro branches and delay buffers add loads to inner buffers after the strong-buffer and
 # repeater steps. In run 6 clkbuf_2_2__f_clk, a BUFx12 that had passed those steps, drove ten loads
-# at 51.2 ps estimated here and 63.6 ps once routed. Both steps run again on the final placement.
+# at 51.2 ps estimated here and 63.6 ps once routed. Far loads get their own driver first, and
+# both steps run again on the final placement.
 estimate_parasitics -placement
+split_far_loads
 strengthen_slow_buffers
 add_repeaters
 detailed_placement -max_displacement {50 40}

@@ -54,26 +54,40 @@ proc extract_routed_parasitics {spef} {
   write_spef $spef
 }
 
-# Drivers of the nets whose input pins are over their slew limit. The kit gives output pins no
-# limit, and the sign-off reads none there, so a lowered design limit is judged at inputs only.
+# Drivers of the pins over their slew limit: an output pin's own cell, or the driver of an input
+# pin's net. The report is read without line splits, since a long pin name otherwise wraps onto
+# a line of its own. A line of any other form stops the stage.
 proc slew_drivers {} {
-  with_output_to_variable violators { report_check_types -max_slew -violators }
+  with_output_to_variable violators { report_check_types -max_slew -violators -no_line_splits }
   set drivers {}
+  set ::slew_output_drivers 0
   foreach line [split $violators \n] {
-    if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]]} {
+    if {[string trim $line] in {"" "max slew"} || [regexp {^\s*Pin\s+Limit\s+Slew\s+Slack\s*$} $line] ||
+        [regexp {^-+$} $line]} {
       continue
+    }
+    if {[llength $line] != 5 || ![string is double -strict [lindex $line 2]] || [lindex $line 4] ne "(VIOLATED)"} {
+      error "slew report line not understood: $line"
     }
     set pin [sta::find_pin [lindex $line 0]]
-    if {$pin eq "" || $pin eq "NULL" || [sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "slew report names [lindex $line 0], which is not a pin of the design"
+    }
+    if {[sta::is_clock $pin] || [$pin is_top_level_port]} {
       continue
     }
-    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-      continue
+    if {[get_property $pin direction] eq "output"} {
+      set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      incr ::slew_output_drivers
+    } else {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
     }
-    set driver [[[$net getFirstOutput] getInst] getName]
-    if {[lsearch -exact $drivers $driver] < 0} {
-      lappend drivers $driver
+    if {[lsearch -exact $drivers [$driver getName]] < 0} {
+      lappend drivers [$driver getName]
     }
   }
   return $drivers

@@ -49,6 +49,28 @@ puts $report "after repair"
 report_corner_slack $report
 puts $report "max slew           [sta::max_slew_violation_count] violations"
 puts $report "max capacitance    [sta::max_capacitance_violation_count] violations"
+
+# CLOCK SLEW ON GLOBAL ROUTING
+# Every input pin of the clock network, at the slower corner. In release 1.0 these figures were
+# 10 ps under the routed slew at the far leaves of clkbuf_2_2__f_clk and up to 12 ps over it
+# elsewhere, so they are read as a guide, not a verdict.
+set clock_slews {}
+foreach pin [get_pins -hierarchical *] {
+  if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"} {
+    lappend clock_slews [list [get_property $pin slew_max] [get_full_name $pin]]
+  }
+}
+set clock_slews [lsort -real -decreasing -index 0 $clock_slews]
+set over 0
+foreach row $clock_slews {
+  if {[lindex $row 0] > 55} {
+    incr over
+  }
+}
+puts $report [format "clock pins         %d, %d over 55 ps" [llength $clock_slews] $over]
+foreach row [lrange $clock_slews 0 9] {
+  puts $report [format "  %6.1f ps  %s" {*}$row]
+}
 puts $report "run time           [expr {[clock seconds] - $start}] s"
 close $report
 set path_report [file rootname $::env(OUT_DB)].rpt

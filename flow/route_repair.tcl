@@ -61,6 +61,7 @@ proc record_swap {inst master} {
 # that LVT, where its output keeps the setup margin here, and setup swaps leave it alone.
 set slowed {}
 set fast_slew_drivers {}
+set hold_candidates {}
 foreach file $::env(REPAIR_CANDIDATE_FILES) {
   set in [open $file]
   foreach line [split [read $in] \n] {
@@ -68,13 +69,19 @@ foreach file $::env(REPAIR_CANDIDATE_FILES) {
       lappend fast_slew_drivers [lindex $line 1]
       continue
     }
-    if {[llength $line] != 3} {
+    if {![llength $line]} {
       continue
+    }
+    if {[llength $line] != 3 || [lindex $line 0] ne "hold"} {
+      error "$file: line not understood: $line"
     }
     lassign $line kind name pin_name
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [dict exists $slowed $name] ||
-        ![regexp {^(.*)_(SL|L)$} [[$inst getMaster] getName] -> base]} {
+    if {$inst eq "NULL"} {
+      error "$file names $name, which is not in the design"
+    }
+    dict set hold_candidates $name 1
+    if {[dict exists $slowed $name] || ![regexp {^(.*)_(SL|L)$} [[$inst getMaster] getName] -> base]} {
       continue
     }
     set original [$inst getMaster]
@@ -95,7 +102,8 @@ foreach file $::env(REPAIR_CANDIDATE_FILES) {
   }
   close $in
 }
-puts "hold: [dict size $slowed] cells slowed"
+set hierarchical [llength [lsearch -all -glob [dict keys $hold_candidates] *.*]]
+puts "hold: [dict size $hold_candidates] candidates, $hierarchical with hierarchical names, [dict size $slowed] cells slowed"
 
 # SETUP
 for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
@@ -120,7 +128,10 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
     if {$pin eq "" || $pin eq "NULL"} {
       continue
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst eq "NULL" || [string match hold* [$inst getName]] || [dict exists $slowed [$inst getName]]} {
       continue
     }
@@ -144,7 +155,9 @@ set_max_transition [expr {$::env(LIBRARY_SLEW_LIMIT_PS) - $::env(ROUTE_REPAIR_SL
   [current_design]
 set slew_fixes 0
 set slew_left {}
-foreach name [lsort -unique [concat [slew_drivers] $fast_slew_drivers]] {
+set slew_drivers [slew_drivers]
+set slew_from_outputs $::slew_output_drivers
+foreach name [lsort -unique [concat $slew_drivers $fast_slew_drivers]] {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [dict exists $slowed $name]} {
     lappend slew_left $name
@@ -162,6 +175,10 @@ puts "slew: $slew_fixes drivers made faster, [llength $slew_left] left as they a
 
 # REPORT
 report_slack $report "after repair"
+puts $report "hold candidates    [dict size $hold_candidates], $hierarchical with hierarchical names"
+set hierarchical_slowed [lsearch -all -inline -glob [dict keys $slowed] *.*]
+puts $report "cells slowed       [dict size $slowed], [llength $hierarchical_slowed] with hierarchical names $hierarchical_slowed"
+puts $report "slew drivers       [llength [lsort -unique [concat $slew_drivers $fast_slew_drivers]]], $slew_from_outputs from output pins at the slow corner"
 puts $report "slew drivers left  [llength $slew_left] $slew_left"
 puts $report "cells swapped      [dict size $swapped]"
 dict for {name masters} $swapped {

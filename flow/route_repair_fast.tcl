@@ -25,7 +25,11 @@ foreach path $paths {
     if {[get_property $pin direction] ne "output"} {
       continue
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    # The timing tool's names lack the database's escapes, so cells are mapped, never looked up.
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst ne "NULL" && ![string match *DF* [[$inst getMaster] getName]] &&
         ![sta::is_clock $pin] && [lsearch -exact $candidates [$inst getName]] < 0} {
       lappend candidates [$inst getName]
