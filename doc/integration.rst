@@ -40,16 +40,19 @@ Views
      - summary of the timing views' arcs, with the ports that have none
    * - ``spef/harq_combiner_<corner>.spef``
      - extracted parasitics for SS, TT and FF
-   * - ``sdc/harq_combiner_<mode>.sdc``
-     - the block's constraints for each mode
+   * - ``sdc/harq_combiner_<mode>_<corner>.sdc``
+     - the block's constraints for each mode at SS, TT and FF, with plain port delays (section
+       Constraints)
 
 The LVS netlist is the one to compare against the chip's layout, because decaps hold devices and
 taps tie the wells. The other netlist leaves out every physical-only cell.
 
 Each timing view is written in an OpenROAD session of its own, with one corner's libraries and that
 corner's parasitics, from a copy of the mode's SDC without ``set_driving_cell``. The model writer
-would add the clock pin's driver to every arc, so the views leave the driver to the chip. The kit
-has one set of extraction rules, so the three SPEF files hold the same parasitics.
+would add the clock pin's driver to every arc, so the views leave the driver to the chip. The port
+delays take no part in the model, and the SS func view written from the hand-off SDC instead was
+byte for byte the one written from the mode's SDC, so the views keep the mode's SDC. The kit has one
+set of extraction rules, so the three SPEF files hold the same parasitics.
 
 Outline and pins
 ----------------
@@ -164,8 +167,9 @@ the tree's root at the core's centre. ``axi_clk`` is made inside the block by a 
 
 The insertion figures are those of the own clock script on run 7 (record *Port references, the AXI
 ready outputs and clock slew after the branches*), where the skew is 63.6 ps at SS. The mean
-arrivals were read with the sign-off's helper on run 7's extracted parasitics. The earliest sink in the views is the divider flop, which is kept early on purpose
-and is no register of the data paths.
+arrivals were read with the sign-off's helper on run 7's extracted parasitics, and the hand-off SDC
+of the release 1.0 database (release run) counts from the same means. The earliest sink in the views
+is the divider flop, which is kept early on purpose and is no register of the data paths.
 
 The port budgets count from the mean arrival at the block's registers, so the chip must bring the
 edge to the registers that exchange data with the block at that same time. In practice the chip's
@@ -242,6 +246,170 @@ The minimum delay is 0 on every port. In shift mode ``clk`` runs at 10 ns for bo
 every port but the clock and the resets has 4 ns in and out. The resets keep their bound of one core
 period in shift mode too.
 
+Constraints
+-----------
+
+The chip reads ``sdc/harq_combiner_<mode>_<corner>.sdc``, one file for each of the modes func and
+shift at SS, TT and FF. Each holds every constraint of the mode: the clocks, with ``axi_clk``
+generated on the test-mode mux output ``_82404_/Y``, the uncertainty, the 60 ps transition limit on
+the clock path, case analysis, derates, the port environment, the reset exceptions with their
+reasons, propagated clocks and the port delays. It reads no other file and holds no Tcl variable,
+procedure or loop.
+
+The mode files that the flow and the sign-off read (constraints/) count the port budgets from the
+mean clock arrival at the registers through the sign-off's helper. The helper names the register
+whose clock arrival lies nearest the mean at that corner as the delays' reference pin, and OpenSTA
+then adds that register's late clock arrival to a ``-max`` input delay and its early arrival to a
+``-min`` one, and checks each output against the same arrivals. Such a file can't be read without
+the helper, so ``make handoff-views`` resolves it (scripts/handoff_sdc.tcl). An OpenROAD session
+reads the final database, the corner's libraries and hand-off SPEF and the mode file, as the
+sign-off does, and writes every port delay as its budget plus the reference register's latency for
+an input, or minus it for an output, with the late latency for ``-max`` and the early one for
+``-min``. For ``axi_clk`` the latency counts from ``_82404_/Y``, because a plain delay on a
+generated clock already includes the master's path to its source pin. At SS in func mode the
+``in_*`` inputs thus get 763.61 ps (``-max``, 445 + 318.61) and 276.36 ps (``-min``), and the AXI
+outputs 596.73 ps (710 - 113.27) and -98.08 ps. The first lines of each file name the corner, the
+mean arrivals and the reference registers.
+
+The reference registers and their latencies for the release 1.0 database (release run) are listed
+below. They are the registers that the sign-off named in the same run, and the mean arrivals are
+those of section Clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mode
+     - Clock
+     - Reference register
+     - Latency, late and early (ps)
+   * - SS
+     - func
+     - ``clk``
+     - ``g_column[3].u_column.ac_llr[40]_reg``
+     - 318.61, 276.36
+   * - SS
+     - func
+     - ``axi_clk``
+     - ``request_data[16]_reg``
+     - 113.27, 98.08
+   * - SS
+     - shift
+     - ``clk``
+     - ``response_data[16]_reg``
+     - 317.80, 277.22
+   * - TT
+     - func
+     - ``clk``
+     - ``g_column[3].u_column.ac_beat_select_bank[12]_reg``
+     - 249.96, 217.59
+   * - TT
+     - func
+     - ``axi_clk``
+     - ``request_write_reg``
+     - 87.50, 76.02
+   * - TT
+     - shift
+     - ``clk``
+     - ``g_column[3].u_column.ra_llr[4]_reg``
+     - 249.84, 217.69
+   * - FF
+     - func
+     - ``clk``
+     - ``g_column[3].u_column.ac_beat_select_commit[7]_reg``
+     - 213.09, 186.08
+   * - FF
+     - func
+     - ``axi_clk``
+     - ``request_data[31]_reg``
+     - 73.02, 63.74
+   * - FF
+     - shift
+     - ``clk``
+     - ``u_control.process_received[282]_reg``
+     - 212.66, 186.41
+
+The ``clk`` latencies count from the clock port and the ``axi_clk`` latencies from ``_82404_/Y``.
+
+The chip must read the kit's sequential libraries without the ICG's clock arc condition
+``when : "(ENA) + (!ENA * SE)";``, as the flow and the sign-off do. With ``scan_en`` held at 1 that
+condition leaves every gated register without a clock in OpenSTA. With the kit's own files the
+stand-alone read of shift mode at SS finds 14,041 unconstrained endpoints and a worst hold of +33.3
+ps at another register. Func mode gives the same figures with either set of files.
+
+Stand-alone read
+~~~~~~~~~~~~~~~~
+
+``make handoff-views`` and ``make eco-handoff`` end with ``make handoff-sta``, which reads each
+hand-off SDC into OpenSTA alone (``sta`` 3.1.0, not OpenROAD) with the hand-off netlist, that
+corner's SPEF and the corner's libraries with the macro libraries. The read fails on any warning or
+error in its log, on any finding of ``check_setup`` but unconstrained endpoints, and when its worst
+setup, worst setup at an output, worst hold or count of unconstrained endpoints differs from the
+mode file's own reading on the same parasitics by more than 0.01 ps. The reports are written to
+``build/handoff/work/<configuration>/sta``.
+
+The frozen block's figures from the release 1.0 database (release run) are given below beside the
+sign-off's, which its reports give to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup, stand-alone (ps)
+     - Worst setup, sign-off (ps)
+     - Worst hold, stand-alone (ps)
+     - Worst hold, sign-off (ps)
+   * - func
+     - SS
+     - +7.46 (AXI ready outputs +20.78)
+     - +7.5 (AXI ready outputs +20.8)
+     - +7.72
+     - +7.7
+   * - func
+     - TT
+     - +49.19
+     - +49.2
+     - +7.68
+     - +7.7
+   * - func
+     - FF
+     - +63.59
+     - +63.6
+     - +2.76
+     - +2.8
+   * - shift
+     - SS
+     - +507.01
+     - +507.0
+     - +8.58
+     - +8.6
+   * - shift
+     - TT
+     - +597.60
+     - +597.6
+     - +7.78
+     - +7.8
+   * - shift
+     - FF
+     - +646.27
+     - +646.3
+     - +2.76
+     - +2.8
+
+The endpoints are those of the sign-off. The worst setup ends at
+``u_control.u_process_state.g_process[40].u_process_gate.u_icg/ENA`` at SS in func mode, at
+``axi_arready`` at TT and FF, and at the AXI reset synchroniser's first flop in shift mode. The worst
+hold ends at the scan input of ``g_column[0].u_column.g_bank[2].u_ram.write_mask[24]_reg`` at SS and
+TT and of ``u_output_fifo.entries[1479]_reg`` at FF. ``check_setup`` finds no unconstrained endpoint
+in any file.
+
+The figures agree to the rounding of the sign-off's reports. The sign-off reads its own extraction,
+which equals the hand-off SPEF but for the date in the header, and it reads the database rather
+than the netlist. The plain delays are rounded to 0.01 ps. Every endpoint's worst slack from the
+hand-off SDC, compared with the mode file's reading on the same parasitics for func and shift at SS
+and FF (19,131 setup and 19,129 hold endpoints each), lies within 0.005 ps of it.
+
 Scan and test mode
 ------------------
 
@@ -308,7 +476,7 @@ What stays:
 - The clock tree's buffers and their places are the frozen block's, with the 18 new flops hung
   on existing leaves; its wires were routed again with every other net. Insertion at SS is 340.1 ps (axi_clk 325.6 ps) against the frozen block's 341.7
   ps, and the chip's tree can be balanced to either.
-- The port budgets and modes, the SDC files, the scan ports and the reset rules.
+- The port budgets and modes, the mode files in constraints/, the scan ports and the reset rules.
 
 What changes:
 
@@ -321,6 +489,10 @@ What changes:
   ports and test mode are unchanged.
 - Timing at SS: setup +6.3 ps, AXI ready outputs +21.3 ps; hold +1.9 ps at FF. Power 173.08 mW
   against 171.77 mW; IR drop 1.95% on VDD and 2.10% on VSS, as in the frozen block.
+- The hand-off SDC files are the ECO's own, because their port delays are resolved against its
+  database. The reference registers differ, and the mean ``clk`` arrival at SS is 296.8 ps
+  (``axi_clk`` 301.5 ps). Their stand-alone read gives setup +6.28 ps at SS, AXI ready outputs
+  +21.33 ps, and hold +1.87 ps at FF, the sign-off's figures to its rounding.
 
 The ECO configuration passes the ``signoff`` command (SIGNOFF PASS) and every own check, clock slew
 included (59.1 ps at SS at the pin where the frozen block misses, on a wire that the ECO routed

@@ -1,5 +1,6 @@
 # HAND-OFF VIEWS
 # make handoff-views reads the final database and GDS that make gds left, and never builds them.
+# It ends with make handoff-sta, the stand-alone read of the hand-off SDC.
 # A second configuration gets its own views by calling make handoff-views with its own
 # HANDOFF_DB, HANDOFF_GDS, HANDOFF_SDC and HANDOFF_DIR. make handoff (Makefile) builds both.
 HANDOFF_DESIGN ?= harq_combiner
@@ -21,20 +22,26 @@ HANDOFF_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 handoff_mode = $(patsubst $(HANDOFF_DESIGN)_%,%,$(basename $(notdir $(1))))
 handoff_spef = $(HANDOFF_DIR)/spef/$(HANDOFF_DESIGN)_$(1).spef
 handoff_lib = $(HANDOFF_DIR)/lib/$(HANDOFF_DESIGN)_$(1)_$(call handoff_mode,$(2)).lib
+handoff_sdc = $(HANDOFF_DIR)/sdc/$(HANDOFF_DESIGN)_$(call handoff_mode,$(2))_$(1).sdc
+handoff_figures = $(HANDOFF_WORK)/sdc/$(HANDOFF_DESIGN)_$(call handoff_mode,$(2))_$(1).figures
+handoff_sta_report = $(HANDOFF_WORK)/sta/$(HANDOFF_DESIGN)_$(call handoff_mode,$(2))_$(1).rpt
 HANDOFF_ABSTRACT = $(HANDOFF_STEM).v $(HANDOFF_STEM)_lvs.v $(HANDOFF_STEM).lef
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),\
   $(foreach sdc,$(HANDOFF_SDC),$(call handoff_lib,$(corner),$(sdc))))
+HANDOFF_CONSTRAINTS = $(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach sdc,$(HANDOFF_SDC),$(call handoff_sdc,$(corner),$(sdc))))
+HANDOFF_STA_REPORTS = $(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach sdc,$(HANDOFF_SDC),$(call handoff_sta_report,$(corner),$(sdc))))
 
 # A step writes its log under the work folder. When it fails, its outputs are removed, so that
 # the next run does not take them for current, and the log's end is shown.
 handoff_run = @echo "$(notdir $@)"; mkdir -p $(HANDOFF_LOGS) $(@D); \
   $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { rm -f $(3); tail -30 $(HANDOFF_LOGS)/$(2).log; exit 1; }
 
-.PHONY: handoff-views handoff-force
+.PHONY: handoff-views handoff-sta handoff-force
 handoff-views: $(HANDOFF_STEM).gds $(HANDOFF_ABSTRACT) $(HANDOFF_STEM)_pins.csv \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner))) \
-  $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/lib/$(HANDOFF_DESIGN)_arcs.txt \
-  $(foreach sdc,$(HANDOFF_SDC),$(HANDOFF_DIR)/sdc/$(notdir $(sdc)))
+  $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/lib/$(HANDOFF_DESIGN)_arcs.txt $(HANDOFF_CONSTRAINTS) handoff-sta
 
 handoff-force:
 
@@ -83,15 +90,35 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_parasitics,$(corner))))
 
 # CONSTRAINTS
-# The mode files go out as they are. The timing views read a copy without drivers.
+# The mode files source the sign-off's helper and read a flow variable, so they can't go out as
+# they are. The chip gets one file for each mode and corner, written in a session that reads the
+# mode file as the sign-off does and turns every port delay into a plain figure. The session
+# also keeps the mode file's own timing figures for the stand-alone read below.
 define handoff_constraints
-$(HANDOFF_DIR)/sdc/$(notdir $(1)): $(1)
-	@echo "$$(notdir $$@)"; mkdir -p $$(@D); cp $$< $$@
+$(HANDOFF_STAMPS)/sdc_$(1)_$(call handoff_mode,$(2)).stamp: $(HANDOFF_STAMPS)/database.stamp \
+  $(call handoff_spef,$(1)) handoff-force
+	@$$(STAMP) $$@ $$(filter-out handoff-force,$$^) $(2) scripts/handoff_sdc.tcl \
+	  $(HANDOFF_LIBS_$(1)) $(MACRO_LIBS)
 
+$(call handoff_sdc,$(1),$(2)) $(call handoff_figures,$(1),$(2)) &: \
+  $(HANDOFF_STAMPS)/sdc_$(1)_$(call handoff_mode,$(2)).stamp
+	$$(call handoff_run,THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) IN_DB=$(HANDOFF_DB) \
+	  DESIGN=$(HANDOFF_DESIGN) CORNER=$(1) MODE=$(call handoff_mode,$(2)) \
+	  CORNER_LIBS="$(HANDOFF_LIBS_$(1))" MACRO_LIBS="$(MACRO_LIBS)" MODE_SDC=$(2) \
+	  SPEF=$(call handoff_spef,$(1)) OUT_SDC=$(call handoff_sdc,$(1),$(2)) \
+	  OUT_FIGURES=$(call handoff_figures,$(1),$(2)) \
+	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl,sdc_$(1)_$(call handoff_mode,$(2)),$(call \
+	  handoff_sdc,$(1),$(2)) $(call handoff_figures,$(1),$(2)))
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach sdc,$(HANDOFF_SDC),\
+  $(eval $(call handoff_constraints,$(corner),$(sdc)))))
+
+# The timing views read a copy of the mode file without drivers.
+define handoff_model_constraints
 $(HANDOFF_WORK)/sdc/$(notdir $(1)): $(1) scripts/model_sdc.py
 	@$(PYTHON) scripts/model_sdc.py $$< $$@
 endef
-$(foreach sdc,$(HANDOFF_SDC),$(eval $(call handoff_constraints,$(sdc))))
+$(foreach sdc,$(HANDOFF_SDC),$(eval $(call handoff_model_constraints,$(sdc))))
 
 # TIMING VIEWS
 define handoff_timing
@@ -114,3 +141,29 @@ $(foreach corner,$(HANDOFF_CORNERS),$(foreach sdc,$(HANDOFF_SDC),\
 
 $(HANDOFF_DIR)/lib/$(HANDOFF_DESIGN)_arcs.txt: $(HANDOFF_LIBERTY) scripts/liberty_arcs.py
 	$(call handoff_run,$(PYTHON) scripts/liberty_arcs.py $@ $(HANDOFF_LIBERTY),arcs,$@)
+
+# STAND-ALONE READ
+# Each hand-off SDC is read by OpenSTA alone, with the hand-off netlist and that corner's
+# parasitics and libraries, as the chip will read it. Any warning or error fails the read, and so
+# does a figure that differs from the mode file's. The libraries are those of the views, whose
+# sequential files are edited as flow.mk edits them, because with the kit's own files the gated
+# registers have no clock in shift mode.
+HANDOFF_STA ?= sta
+
+define handoff_read
+$(call handoff_sta_report,$(1),$(2)): $(call handoff_sdc,$(1),$(2)) $(call handoff_figures,$(1),$(2)) \
+  $(HANDOFF_STEM).v $(call handoff_spef,$(1)) scripts/handoff_sta.tcl
+	$$(call handoff_run,CORNER_LIBS="$(HANDOFF_LIBS_$(1))" MACRO_LIBS="$(MACRO_LIBS)" \
+	  NETLIST=$(HANDOFF_STEM).v SPEF=$(call handoff_spef,$(1)) SDC=$(call handoff_sdc,$(1),$(2)) \
+	  DESIGN=$(HANDOFF_DESIGN) CORNER=$(1) MODE=$(call handoff_mode,$(2)) \
+	  REFERENCE=$(call handoff_figures,$(1),$(2)) OUT=$$@ \
+	  $(HANDOFF_STA) -no_init -no_splash -threads $(THREADS) -exit \
+	  scripts/handoff_sta.tcl,sta_$(1)_$(call handoff_mode,$(2)),$$@)
+	@if grep -E '^(Warning|Error)' $(HANDOFF_LOGS)/sta_$(1)_$(call handoff_mode,$(2)).log; then \
+	  rm -f $$@; exit 1; fi
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach sdc,$(HANDOFF_SDC),\
+  $(eval $(call handoff_read,$(corner),$(sdc)))))
+
+handoff-sta: $(HANDOFF_STA_REPORTS)
+	@cat $^

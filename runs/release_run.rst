@@ -87,8 +87,9 @@ files but for their date line. For both configurations the GDS has the same size
 views' and KLayout's layout comparison finds no difference; the differing bytes lie in the
 headers.
 
-The layout picture in runs/ is drawn from this run's final database by flow/layout_image.tcl; the
-full-size picture is byte for byte run 9's.
+The layout picture in runs/ was drawn from this run's final database by flow/layout_image.tcl; the
+full-size picture is byte for byte run 9's. It was later drawn again from the same database by
+scripts/layout_picture.py, with the cells coloured by unit and the signal wires left out.
 
 The ECO
 -------

@@ -179,6 +179,16 @@ without the 4,643.8 um2 of macros.
      - 0 judged
      - frozen 7,705.9, ECO 7,835.3
      - release_run
+   * - clock tree trial, far loads split, release 1.0 placement to global routing (2b39d12, scratch folder)
+     - 778ba4c
+     - global routing and its repair
+     - +5.5 (clk group, two-corner session)
+     - not read
+     - +11.3 ps (SS)
+     - 0
+     - not run
+     - not read
+     - clock_far_loads
 
 Open points
 -----------

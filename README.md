@@ -11,9 +11,16 @@ core clock.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the frozen block's routed database from the release run (record "Release run 1.0"
-in runs/), drawn by flow/layout_image.tcl: lane columns with mirrored macro pairs in the east, the
-ingest path in the west, the two single-port SRAMs in the southwest.
+The picture is the frozen block's final database from the release run (record "Release run 1.0"
+in runs/), drawn by scripts/layout_picture.py (`make picture`). Standard cells are coloured by the
+top-level unit in their instance name: ingest front (u_front) orange, lane columns 0 to 3
+(g_column[0] to g_column[3]) dark blue, light blue, teal and violet, process control (u_control)
+green, output FIFO (u_output_fifo) yellow, registers and AXI slave (u_registers, u_axi_slave) brown.
+Only the registers keep a hierarchical name after synthesis, so the combinational cells, buffers and
+clock tree cells are light grey. The 18 SRAM macros are dark grey, the clock nets red (wider between
+clock buffers and gates than from leaf buffers to registers), and the pins black ticks outside the
+die edge: ingest on the west, drain and decoder result on the east, AXI, occasion and test on the
+south. Signal wires, power straps, fillers and taps are left out.
 
 ## Release 1.0
 
@@ -102,9 +109,13 @@ database by `make eco-gds`; its patches are in eco/.
 
 `make handoff` (after `make signoff`, or `make gds` and `make eco-gds`) writes the views of both
 configurations into build/handoff/harq_combiner and build/handoff/harq_combiner_eco: GDS, two
-netlists, LEF abstract, Liberty views at SS, TT and FF for each mode, SPEF for each corner, SDC by
-mode and the pin file. `make handoff-views` and `make eco-handoff` build one of them. The views are
-described in doc/integration.rst and are never committed.
+netlists, LEF abstract, Liberty views at SS, TT and FF for each mode, SPEF for each corner, SDC for
+each mode and corner and the pin file. The SDC files hold plain port delays, resolved from the mode
+files in constraints/ against the layout's mean clock arrival, and need neither the sign-off's
+helper nor the flow. `make handoff-views` and `make eco-handoff` build one of them, and each ends
+with `make handoff-sta`, which reads every hand-off SDC into OpenSTA alone with the hand-off
+netlist, SPEF and libraries and fails on any warning or on a figure that differs from the mode
+file's. The views are described in doc/integration.rst and are never committed.
 
 ## Layout of the repository
 
@@ -139,7 +150,7 @@ Verilator 5, Rumur (Debian package `rumur`, for `make model` only) and pytest (D
 | `make gds` | the whole flow to `build/flow/6_final.odb` and `6_final.gds`, with the routed timing repair (threshold-voltage swaps on the routed database) as stage 5_3 (flow/route_repair.sh); 146 minutes in sign-off run 9 and 117 in the release run, at 12 threads on this machine |
 | `make bench` | the testbench on the RTL under `signoff` |
 | `make model` | the two Murphi models (outside CI) |
-| `make handoff` | the hand-off views of the frozen block and of the ECO from their final databases and GDS into build/handoff/harq_combiner and build/handoff/harq_combiner_eco: GDS, two netlists, LEF abstract, Liberty views at SS, TT and FF for each mode, SPEF for each corner, SDC and the pin file (doc/integration.rst); `make handoff-views` and `make eco-handoff` build one of them |
+| `make handoff` | the hand-off views of the frozen block and of the ECO from their final databases and GDS into build/handoff/harq_combiner and build/handoff/harq_combiner_eco: GDS, two netlists, LEF abstract, Liberty views at SS, TT and FF for each mode, SPEF for each corner, SDC for each mode and corner and the pin file (doc/integration.rst); `make handoff-views` and `make eco-handoff` build one of them |
 | `make eco-sources`, `make eco-model-tests` | a copy of the sources with the ECO's patches applied under build/eco/src, and the patched model's tests |
 | `make eco-gds` | the ECO on the frozen block's final database (which `make gds` must have built) into build/eco/flow: synthesis of the patched sources, the changed cones copied into the routed database, the new cells placed with every frozen cell locked, the new flops stitched, repair, every net routed again, the frozen flow's routed repair, a routed fix round (stage 5_2_fix, eco/fix_round.sh: slower threshold voltages at hold endpoints within 5 ps at FF, faster ones for drivers within 20 ps of a slew limit, judged on the sign-off's extraction one corner and mode a session; delay buffers and incremental routing only for an endpoint that would still miss), finish and the GDS |
 | `make eco-signoff`, `make eco-own-checks` | the `signoff` run of the ECO (signoff/harq_combiner_eco.toml) and the own checks on its sources, database and parasitics |
