@@ -572,10 +572,10 @@ check_placement -verbose
 # 63.6 ps, against 45.2 ps estimated from placement and 53.6 ps from global routing, although the
 # routed wire's resistance and capacitance were within 5% of the global routing's. The near loads
 # hang their capacitance on the start of the far loads' wire. An inner net with loads beside its
-# driver and beyond CLOCK_FAR_LOAD_UM gives the far loads a driver of their own: the same cell on
-# the same input net, halfway from the input's driver to the far loads' centre. The far loads
-# gain no stage and see a shorter, lighter wire, so their edge and their arrival both come
-# earlier.
+# driver and beyond CLOCK_FAR_LOAD_UM, whose far loads slew over CLOCK_SLEW_TARGET_PS, gives the
+# far loads a driver of their own: the same cell on the same input net, halfway from the input's
+# driver to the far loads' centre. The far loads gain no stage and see a shorter, lighter wire,
+# so their edge and their arrival both come earlier.
 proc split_far_loads {} {
   set block [ord::get_db_block]
   set split 0
@@ -624,6 +624,12 @@ proc split_far_loads {} {
     set before {}
     foreach pin $far_pins {
       lappend before [format %.1f [get_property [get_pins $pin] slew_max]]
+    }
+    # A split makes the far leaves earlier as well, which costs setup on the paths that they
+    # capture. In sign-off run 10 a split of far loads at 43.9 ps turned an input path into
+    # stale_result_reg from +17.9 to -7.6 ps, so only far loads slower than the target are split.
+    if {[tcl::mathfunc::max {*}$before] <= $::env(CLOCK_SLEW_TARGET_PS)} {
+      continue
     }
     lassign [pin_location [$input getFirstOutput]] source_x source_y
     set x [expr {($source_x + $far_x) / 2}]
