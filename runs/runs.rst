@@ -189,6 +189,16 @@ without the 4,643.8 um2 of macros.
      - not run
      - not read
      - clock_far_loads
+   * - sign-off run 10, far loads split, from release 1.0's placement (2b39d12, copied build folder)
+     - 778ba4c
+     - GDS and own clock script (sign-off not run)
+     - -7.6 (input path to stale_result_reg), AXI outputs +8.9
+     - -7.6
+     - +1.4 ps (FF, before the routed repair)
+     - 0
+     - 0 (router)
+     - not read
+     - closure_run10
 
 Open points
 -----------
