@@ -8,7 +8,9 @@ set block [ord::get_db_block]
 # In shift mode the AXI registers are clocked through the test-mode mux, later than the mean
 # arrival that the ports' zero minimum delay counts from, so their input paths need hold cells
 # that the functional session does not see. Only paths from ports are repaired here, so that no
-# register-to-register path of the functional mode gains delay.
+# register-to-register path of the functional mode gains delay. The margin is wider than the
+# other stages' because in sign-off run 11 the path from scan_in[10] to a write address register
+# of column 1 came out of routing 15 ps under its 10 ps from here, at -5.2 ps.
 set ::clock_tree_built 1
 read_sdc constraints/harq_combiner_shift.sdc
 set_false_path -hold -from [all_registers -clock_pins]
@@ -24,7 +26,7 @@ read_sdc constraints/harq_combiner_shift.sdc
 set report [open [file rootname $::env(OUT_DB)]_shift_hold.rpt w]
 puts $report [format "shift, fast, before  hold WNS %7.1f ps  TNS %9.1f ps" [sta::worst_slack -min] \
   [sta::total_negative_slack -min]]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(PORT_HOLD_MARGIN_PS) -setup_margin 0 -verbose
 detailed_placement -max_displacement {50 40}
 check_placement -verbose
 estimate_parasitics -placement

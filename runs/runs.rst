@@ -199,6 +199,16 @@ without the 4,643.8 um2 of macros.
      - 0 (router)
      - not read
      - closure_run10
+   * - sign-off run 11, far loads split only when slow, from release 1.0's placement (734ebe6, copied build folder)
+     - 778ba4c
+     - GDS, own clock script and OpenSTA sessions at SS and FF (sign-off not run)
+     - +7.3, AXI outputs +16.0
+     - 0
+     - -4.9 ps func, -5.2 ps shift (FF, scan_in[10])
+     - 0
+     - 0 (router)
+     - not read
+     - closure_run11
 
 Open points
 -----------

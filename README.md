@@ -88,22 +88,50 @@ database by `make eco-gds`; its patches are in eco/.
 
 ### Open
 
-- The frozen block's clock slew miss above.
+- The frozen block's clock slew miss above. A fourth attempt, at its cause, clears it on a routed
+  database (section "After release 1.0"); it is not yet in a release.
 - Four banks are built although five come nearer 50,000 cells by the synthesis count alone (44,012,
   48,576 and 49,762 cells at three, four and five banks); four give the 18 macros of the
   specification and the nearer count as placed.
 - The mutant check leaves one survivor (mutant 102), an early-count compare that only a received
   count of 31 reaches, which no input that the interface allows gives.
-- The frozen flow's routed repair (flow/route_repair*.tcl, flow/common.tcl) has three weaknesses,
-  found in ECO run 2: its hold step looks cells up by the timing tool's names, which find no cell
-  with a hierarchical name; its slew list keeps input pins only; and it reads the slew report
-  without `-no_line_splits`, so it skips a pin with a long name. The frozen flow is left as it is,
-  since its database is the closing one; the ECO's fix round does not share them.
+- Release 1.0's routed repair (flow/route_repair*.tcl, flow/common.tcl) had three weaknesses,
+  found in ECO run 2: its hold step looked cells up by the timing tool's names, which find no cell
+  with a hierarchical name; its slew list kept input pins only; and it read the slew report without
+  `-no_line_splits`. They are corrected after release 1.0 (section "After release 1.0"), and
+  release 1.0's databases were built without the corrections.
 - The ECO fix round's branch with delay buffers and incremental routing has not completed a run:
   its one trial stopped in the third detailed routing pass with DRT-1231 on an untouched pin (ECO
   run 2). The release run, like ECO run 2, needed only threshold-voltage swaps.
 - The ECO's hold margin at FF is +1.9 ps; the sign-off judges no margin.
 - The hand-off views were not read into a chip-level run.
+
+## After release 1.0
+
+These changes have landed since release 1.0 and go into release 1.1, which is declared only from
+one `make signoff` of a clean checkout with an empty build folder. Until then release 1.0 and its
+figures stand.
+
+- Clock tree: an inner clock net with loads beside its driver and loads more than 45 um away that
+  slew over the tree's 45 ps target gives the far loads a copy of its driver on the same input
+  (flow/clock_tree.tcl, section FAR LOADS). This is the fourth attempt at the clock slew miss, made
+  at its cause: six macro-branch buffers hung on clkbuf_2_2__f_clk in front of its three far leaves
+  (record "Clock slew at its cause"). Sign-off run 10 routed it: no clock pin over 60 ps at any
+  corner (worst 53.1 ps at SS), insertion 341.5 ps, skew 61.8 ps, but a second split net cost an
+  input path its setup (-7.6 ps), so the split is now made only for slow far loads (record
+  "Sign-off run 10"). Sign-off run 11 routed that: every clock pin under 60 ps at every corner and
+  mode (worst 52.7 ps at SS, 48.9 ps at TT, 49.7 ps at FF), insertion 344.0 ps, skew 62.2 ps, setup
+  +7.3 ps, but a scan input path missed hold at FF by 4.9 ps (5.2 ps in shift mode). The shift-mode
+  hold repair of port paths after the tree now keeps a 20 ps margin (record "Sign-off run 11"); no
+  routed run has carried that yet. Runs 10 and 11 were read with the own clock script and OpenSTA
+  sessions on the flow's extraction; the `signoff` command was not run on either.
+- The routed repair maps the timing tool's cells to the database's, takes output pins into its
+  slew list, reads the slew report with `-no_line_splits` and stops on a line it cannot read.
+- The hand-off SDC is written for each mode and corner with plain port delays and is read alone
+  in OpenSTA (section Hand-off views below, doc/integration.rst).
+- The ECO fix round's report gives the stage's run time (2,104 s when its stage was repeated on
+  release 1.0's ECO database at three threads, with the same result); it printed 0 s before.
+- The layout picture is drawn by scripts/layout_picture.py.
 
 ## Hand-off views
 
