@@ -10,10 +10,9 @@ place, power, clock and time the block.
 
 ``make handoff`` writes the views of the frozen block and of the ECO configuration from the final
 databases and GDS that ``make gds`` and ``make eco-gds`` left, and never runs a flow itself. The
-frozen block's figures below were read from the views of sign-off run 7's final database (clean
-checkout of 8709732), which sign-off run 9 (clean checkout of 3c8c1de) and the release run of
-release 1.0 (clean checkout of e8cb61a, record *Release run 1.0*) rebuilt byte for byte; the
-release run's views equal run 7's but for the dates in the GDS and SPEF headers.
+figures below are those of release 1.1, read from the views that ``make handoff`` wrote from the
+release run of release 1.1 (clean checkout of bc099e1, empty build folder, record *Release run
+1.1*). Release 1.0's figures are in the record *Release run 1.0*.
 
 Views
 -----
@@ -127,7 +126,7 @@ it.
 
 - The chip grid must connect every strap of both nets, from a horizontal layer above M9 through V9
   vias or by M9 straps that continue them across the north and south edges.
-- The sign-off's static drop of 1.95% on ``VDD`` and 2.10% on ``VSS`` (sign-off run 7, 171.78 mW)
+- The sign-off's static drop of 1.95% on ``VDD`` and 2.10% on ``VSS`` (release run 1.1, 171.79 mW)
   was taken with each net fed over all of its M9 straps, against the specification's 3%. A chip
   grid that feeds fewer straps, or only their ends, has not been analysed.
 - The chip routes nothing over the block on M1 to M7. On M8 and M9 the abstract leaves free only
@@ -149,31 +148,31 @@ the tree's root at the core's centre. ``axi_clk`` is made inside the block by a 
      - TT
      - FF
    * - Insertion, latest ``clk`` register, with the 5% late derate
-     - 341.7
-     - 271.9
-     - 235.4
+     - 340.6
+     - 268.3
+     - 229.9
    * - Mean ``clk`` arrival at the registers, as the port budgets use it
-     - 297.5
-     - 233.8
-     - 199.6
+     - 294.0
+     - 230.1
+     - 195.7
    * - Mean ``axi_clk`` arrival at the registers
-     - 301.1
-     - 224.5
-     - 181.6
+     - 300.1
+     - 223.8
+     - 181.0
    * - Latest and earliest clock tree path in the func timing views, rising edge
-     - 318.6 and 81.4
-     - 254.5 and 62.9
-     - 221.2 and 52.9
+     - 317.6 and 80.7
+     - 251.1 and 62.4
+     - 215.9 and 52.4
 
-The insertion figures are those of the own clock script on run 7 (record *Port references, the AXI
-ready outputs and clock slew after the branches*), where the skew is 63.6 ps at SS. The mean
-arrivals were read with the sign-off's helper on run 7's extracted parasitics, and the hand-off SDC
-of the release 1.0 database (release run) counts from the same means. The earliest sink in the views
-is the divider flop, which is kept early on purpose and is no register of the data paths.
+The insertion figures are those of the own clock script in the release run of release 1.1, where
+the skew is 60.2 ps at SS and no clock pin is over the 60 ps slew limit (worst 51.4 ps at SS). The
+mean arrivals are the sign-off's from the same run, and the hand-off SDC counts from them. The
+earliest sink in the views is the divider flop, which is kept early on purpose and is no register
+of the data paths.
 
 The port budgets count from the mean arrival at the block's registers, so the chip must bring the
 edge to the registers that exchange data with the block at that same time. In practice the chip's
-tree reaches the block's ``clk`` pin about 298 ps (SS) ahead of its own sinks. The mean arrivals
+tree reaches the block's ``clk`` pin about 294 ps (SS) ahead of its own sinks. The mean arrivals
 above were taken with the SDC's ``BUFx4_ASAP7_75t_R`` driving the pin.
 
 ``axi_phase`` and resets
@@ -267,13 +266,13 @@ sign-off does, and writes every port delay as its budget plus the reference regi
 an input, or minus it for an output, with the late latency for ``-max`` and the early one for
 ``-min``. For ``axi_clk`` the latency counts from ``_82404_/Y``, because a plain delay on a
 generated clock already includes the master's path to its source pin. At SS in func mode the
-``in_*`` inputs thus get 763.61 ps (``-max``, 445 + 318.61) and 276.36 ps (``-min``), and the AXI
-outputs 596.73 ps (710 - 113.27) and -98.08 ps. The first lines of each file name the corner, the
+``in_*`` inputs thus get 758.89 ps (``-max``, 445 + 313.89) and 274.10 ps (``-min``), and the AXI
+outputs 596.53 ps (710 - 113.47) and -98.35 ps. The first lines of each file name the corner, the
 mean arrivals and the reference registers.
 
-The reference registers and their latencies for the release 1.0 database (release run) are listed
-below. They are the registers that the sign-off named in the same run, and the mean arrivals are
-those of section Clock.
+The reference registers and their latencies for the release 1.1 database (release run of release
+1.1) are listed below. They are the registers that the sign-off's own SDC of each corner and mode
+named in the same run, and the mean arrivals are those of section Clock.
 
 .. list-table::
    :header-rows: 1
@@ -286,56 +285,57 @@ those of section Clock.
    * - SS
      - func
      - ``clk``
-     - ``g_column[3].u_column.ac_llr[40]_reg``
-     - 318.61, 276.36
+     - ``state_read_data[11]_reg``
+     - 313.89, 274.10
    * - SS
      - func
      - ``axi_clk``
-     - ``request_data[16]_reg``
-     - 113.27, 98.08
+     - ``u_axi_slave.read_data[1]_reg``
+     - 113.47, 98.35
    * - SS
      - shift
      - ``clk``
-     - ``response_data[16]_reg``
-     - 317.80, 277.22
+     - ``u_control.u_process_state.g_process[11].final_decode_reg``
+     - 313.83, 274.32
    * - TT
      - func
      - ``clk``
-     - ``g_column[3].u_column.ac_beat_select_bank[12]_reg``
-     - 249.96, 217.59
+     - ``u_control.process_received[198]_reg``
+     - 245.36, 214.87
    * - TT
      - func
      - ``axi_clk``
-     - ``request_write_reg``
-     - 87.50, 76.02
+     - ``u_axi_slave.read_data[1]_reg``
+     - 87.67, 76.27
    * - TT
      - shift
      - ``clk``
-     - ``g_column[3].u_column.ra_llr[4]_reg``
-     - 249.84, 217.69
+     - ``u_control.u_arm_queue.entries[5]_reg``
+     - 245.47, 214.82
    * - FF
      - func
      - ``clk``
-     - ``g_column[3].u_column.ac_beat_select_commit[7]_reg``
-     - 213.09, 186.08
+     - ``u_output_fifo.entries[1439]_reg``
+     - 209.04, 182.37
    * - FF
      - func
      - ``axi_clk``
-     - ``request_data[31]_reg``
-     - 73.02, 63.74
+     - ``request_data[9]_reg``
+     - 73.18, 64.01
    * - FF
      - shift
      - ``clk``
-     - ``u_control.process_received[282]_reg``
-     - 212.66, 186.41
+     - ``dr_llr[104]_reg``
+     - 209.27, 182.15
 
 The ``clk`` latencies count from the clock port and the ``axi_clk`` latencies from ``_82404_/Y``.
 
 The chip must read the kit's sequential libraries without the ICG's clock arc condition
 ``when : "(ENA) + (!ENA * SE)";``, as the flow and the sign-off do. With ``scan_en`` held at 1 that
 condition leaves every gated register without a clock in OpenSTA. With the kit's own files the
-stand-alone read of shift mode at SS finds 14,041 unconstrained endpoints and a worst hold of +33.3
-ps at another register. Func mode gives the same figures with either set of files.
+stand-alone read of shift mode at SS on release 1.0's database found 14,041 unconstrained endpoints
+and a worst hold of +33.3 ps at another register, and func mode gave the same figures with either
+set of files; this comparison was not repeated on release 1.1's database.
 
 Stand-alone read
 ~~~~~~~~~~~~~~~~
@@ -348,8 +348,8 @@ setup, worst setup at an output, worst hold or count of unconstrained endpoints 
 mode file's own reading on the same parasitics by more than 0.01 ps. The reports are written to
 ``build/handoff/work/<configuration>/sta``.
 
-The frozen block's figures from the release 1.0 database (release run) are given below beside the
-sign-off's, which its reports give to 0.1 ps.
+The frozen block's figures from the release run of release 1.1 are given below beside the
+sign-off's, which its report file gives to 0.001 ps.
 
 .. list-table::
    :header-rows: 1
@@ -362,53 +362,52 @@ sign-off's, which its reports give to 0.1 ps.
      - Worst hold, sign-off (ps)
    * - func
      - SS
-     - +7.46 (AXI ready outputs +20.78)
-     - +7.5 (AXI ready outputs +20.8)
-     - +7.72
-     - +7.7
+     - +10.24 (AXI ready outputs +20.98)
+     - +10.239 (AXI ready outputs +20.976)
+     - +21.87
+     - +21.871
    * - func
      - TT
-     - +49.19
-     - +49.2
-     - +7.68
-     - +7.7
+     - +48.57
+     - +48.569
+     - +13.69
+     - +13.695
    * - func
      - FF
-     - +63.59
-     - +63.6
-     - +2.76
-     - +2.8
+     - +62.54
+     - +62.546
+     - +3.35
+     - +3.347
    * - shift
      - SS
-     - +507.01
-     - +507.0
-     - +8.58
-     - +8.6
+     - +512.06
+     - +512.063
+     - +21.87
+     - +21.871
    * - shift
      - TT
-     - +597.60
-     - +597.6
-     - +7.78
-     - +7.8
+     - +602.54
+     - +602.537
+     - +13.69
+     - +13.695
    * - shift
      - FF
-     - +646.27
-     - +646.3
-     - +2.76
-     - +2.8
+     - +650.05
+     - +650.056
+     - +3.35
+     - +3.347
 
 The endpoints are those of the sign-off. The worst setup ends at
-``u_control.u_process_state.g_process[40].u_process_gate.u_icg/ENA`` at SS in func mode, at
+``u_control.u_process_state.g_process[55].u_process_gate.u_icg/ENA`` at SS in func mode, at
 ``axi_arready`` at TT and FF, and at the AXI reset synchroniser's first flop in shift mode. The worst
-hold ends at the scan input of ``g_column[0].u_column.g_bank[2].u_ram.write_mask[24]_reg`` at SS and
-TT and of ``u_output_fifo.entries[1479]_reg`` at FF. ``check_setup`` finds no unconstrained endpoint
-in any file.
+hold ends at the scan input of ``u_control.process_received[182]_reg`` at SS and TT and at
+``u_output_fifo.entries[401]_reg/D`` at FF. ``check_setup`` finds no unconstrained endpoint in any
+file.
 
-The figures agree to the rounding of the sign-off's reports. The sign-off reads its own extraction,
-which equals the hand-off SPEF but for the date in the header, and it reads the database rather
-than the netlist. The plain delays are rounded to 0.01 ps. Every endpoint's worst slack from the
-hand-off SDC, compared with the mode file's reading on the same parasitics for func and shift at SS
-and FF (19,131 setup and 19,129 hold endpoints each), lies within 0.005 ps of it.
+The figures differ by at most 0.006 ps, within the rounding of the plain delays to 0.01 ps (the
+reads print two decimals, so 13.695 ps shows as 13.69). The sign-off reads its own extraction and
+the database rather than the netlist. The read's own comparison with the mode file's reading on the
+same parasitics found at most 0.01 ps between them (func FF setup, 62.54 against 62.55 ps).
 
 Scan and test mode
 ------------------
@@ -419,7 +418,7 @@ opens every clock gate and selects the scan input of every flop.
 
 - 16 chains from ``scan_in[i]`` to ``scan_out[i]``, 512 flops on chains 0 to 10 and 511 on chains 11
   to 15, as the record *Scan shift on the stitched database* lists them. The 16 chains passed the
-  same shift on run 7's final database.
+  same shift on the final database of release 1.1's release run.
 - Shift runs at 100 MHz, so a full load takes 512 cycles, about 5.1 us.
 - The four reset synchroniser flops and the divider flop are not scanned, and neither are the SRAMs.
 - ``scan_en`` changes only between shift cycles, one shift period (10 ns) ahead of the edge that
@@ -462,10 +461,9 @@ The ECO configuration is the late change of *Specification of the HARQ combiner 
 Repetition weighting: the two ``in_rsvd`` pins, unread in the frozen block, carry each beat's
 weight, a right shift of 0 to 2 of its LLRs before they are combined. It is built on the frozen
 block's final database and delivered as ``harq_combiner`` too, with its views in
-``build/handoff/harq_combiner_eco`` under the same file names. The figures here are those of ECO
-run 2 (record *ECO run 2: the routed fix round on the closing database*), made on sign-off run 9's
-database, and of its views; the release run of release 1.0 (record *Release run 1.0*) rebuilt the
-ECO's databases byte for byte from an empty build folder and gave the same figures.
+``build/handoff/harq_combiner_eco`` under the same file names. The figures here are those of the
+release run of release 1.1 (record *Release run 1.1*), which applied the ECO by its own scripts to
+the new frozen database, and of the views written from it.
 
 What stays:
 
@@ -474,8 +472,9 @@ What stays:
   checks ports, pins, pin order, outline, placement and clock tree against the frozen database.
   The pin file lists the same pins at the same positions.
 - The clock tree's buffers and their places are the frozen block's, with the 18 new flops hung
-  on existing leaves; its wires were routed again with every other net. Insertion at SS is 340.1 ps (axi_clk 325.6 ps) against the frozen block's 341.7
-  ps, and the chip's tree can be balanced to either.
+  on existing leaves; its wires were routed again with every other net. Insertion at SS is 341.1
+  ps (axi_clk 325.5 ps) against the frozen block's 340.6 ps, and the chip's tree can be balanced to
+  either.
 - The port budgets and modes, the mode files in constraints/, the scan ports and the reset rules.
 
 What changes:
@@ -483,39 +482,31 @@ What changes:
 - ``in_rsvd`` is read. It is sampled with the rest of the beat's tag and has the budget of the
   other ``in_*`` inputs (445 ps of external delay in func). Its pins, 27 and 28 from the south end
   of the west edge on M4 and M6, now have setup and hold arcs in the timing views.
-- 1,437 cells are added (18 flops among them) and 199 removed, against 55,338 standard cells; every
-  net is routed again (37,229 nets differ from the frozen wires), so the SPEF is the ECO's own.
+- 1,435 cells are added (18 flops among them), 196 removed and 46 resized, against 55,540 standard
+  cells; every net is routed again (37,873 nets differ from the frozen wires), so the SPEF is the
+  ECO's own.
 - The 18 new flops sit in the scan chains, which now hold 512 or 513 flops each; chain count,
   ports and test mode are unchanged.
-- Timing at SS: setup +6.3 ps, AXI ready outputs +21.3 ps; hold +1.9 ps at FF. Power 173.08 mW
-  against 171.77 mW; IR drop 1.95% on VDD and 2.10% on VSS, as in the frozen block.
+- Timing at SS: setup +7.5 ps, AXI ready outputs +21.6 ps; hold +3.2 ps at FF. Power 173.12 mW
+  against 171.79 mW; IR drop 1.95% on VDD and 2.10% on VSS, as in the frozen block.
 - The hand-off SDC files are the ECO's own, because their port delays are resolved against its
-  database. The reference registers differ, and the mean ``clk`` arrival at SS is 296.8 ps
-  (``axi_clk`` 301.5 ps). Their stand-alone read gives setup +6.28 ps at SS, AXI ready outputs
-  +21.33 ps, and hold +1.87 ps at FF, the sign-off's figures to its rounding.
+  database. The reference registers differ, and the mean ``clk`` arrival at SS is 293.2 ps
+  (``axi_clk`` 301.6 ps). Their stand-alone read gives setup +7.47 ps at SS, AXI ready outputs +21.55 ps, and hold +3.19 ps at FF, the
+  sign-off's figures to 0.007 ps.
 
-The ECO configuration passes the ``signoff`` command (SIGNOFF PASS) and every own check, clock slew
-included (59.1 ps at SS at the pin where the frozen block misses, on a wire that the ECO routed
-again along another path).
+The ECO configuration passes the ``signoff`` command (SIGNOFF PASS) and every own check. Its worst
+clock pin, ``clkbuf_4_12_0_g_column[2].u_column.u_wr_gate.gated_clk/A``, is 59.1 ps at SS and 59.2
+ps at FF against 60 ps, on a net that the ECO routes again; the frozen block's worst is 51.4 ps.
 
 Open points
 -----------
 
-The frozen block is not signed off. The release run of release 1.0 (SIGNOFF PASS from the
-``signoff`` command for both configurations) left this miss in the project's own clock check of the
-frozen block, with the figures of sign-off run 9; the ECO configuration passes that check.
+Both configurations are signed off in the release run of release 1.1: SIGNOFF PASS from the
+``signoff`` command and every own check passing at every corner and mode. Release 1.0's miss in the
+frozen block's own clock check (63.6 ps at ``clkbuf_leaf_25_clk/A`` at SS against 60 ps) is
+cleared; that pin reads 22.2 ps at SS in release 1.1.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Miss
-     - Figure
-     - Limit
-   * - Clock slew at ``clkbuf_leaf_25_clk/A`` at SS (own clock script), 61.8 ps at TT and 62.8 ps at FF
-     - 63.6 ps
-     - 60 ps
-
-*Apeldoorn-HARQ combiner slice*, section Status, adds one surviving mutant (mutant 102), an
+*Apeldoorn-HARQ combiner slice*, section Release 1.1, lists one surviving mutant (mutant 102), an
 early-count compare that no input the interface allows can reach, and the choice of four banks
 against the cell count.
 

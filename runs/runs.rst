@@ -169,6 +169,16 @@ without the 4,643.8 um2 of macros.
      - 0 judged
      - 7,835.3
      - eco_run2
+   * - release run 1.1, make signoff of bc099e1 from an empty build folder: frozen block and ECO
+     - 778ba4c, and with the ECO's patches
+     - GDS of both, both whole sign-offs (SIGNOFF PASS for both), own checks of both (all pass)
+     - frozen +10.2 (internal), +21.0 (output); ECO +7.5, +21.6
+     - 0
+     - frozen +3.3 ps, ECO +3.2 ps (FF)
+     - 0
+     - 0 judged
+     - frozen 7,720.1, ECO 7,849.6
+     - release_run_1_1
    * - release run 1.0, make signoff of e8cb61a from an empty build folder: frozen block and ECO
      - 778ba4c, and with the ECO's patches
      - GDS of both, both whole sign-offs (SIGNOFF PASS for both), own checks of both (frozen clock slew fails)

@@ -1,29 +1,29 @@
 name,figure,value
 harq_combiner,bench_beats_per_kcycle,1000
-harq_combiner,cell_area_um2,7705.87
+harq_combiner,cell_area_um2,7720.1
 harq_combiner,core_area_um2,21620.8
 harq_combiner,die_area_um2,22937.7
 harq_combiner,excepted_endpoints,8
 harq_combiner,exceptions,8
-harq_combiner,hold_slack_ns,0.002762
+harq_combiner,hold_slack_ns,0.003347
 harq_combiner,max_delays_ns,0.8889
 harq_combiner,period_ns,0.8889
-harq_combiner,power_mw,171.77
-harq_combiner,setup_slack_ns,0.007461
+harq_combiner,power_mw,171.785
+harq_combiner,setup_slack_ns,0.010239
 harq_combiner,synth_cells,48086
 harq_combiner,timed_endpoints,38262
-harq_combiner,wire_length_um,450715
+harq_combiner,wire_length_um,451654
 harq_combiner_eco,bench_beats_per_kcycle,1000
-harq_combiner_eco,cell_area_um2,7835.32
+harq_combiner_eco,cell_area_um2,7849.61
 harq_combiner_eco,core_area_um2,21620.8
 harq_combiner_eco,die_area_um2,22937.7
 harq_combiner_eco,excepted_endpoints,8
 harq_combiner_eco,exceptions,8
-harq_combiner_eco,hold_slack_ns,0.001867
+harq_combiner_eco,hold_slack_ns,0.003191
 harq_combiner_eco,max_delays_ns,0.8889
 harq_combiner_eco,period_ns,0.8889
-harq_combiner_eco,power_mw,173.079
-harq_combiner_eco,setup_slack_ns,0.006276
+harq_combiner_eco,power_mw,173.117
+harq_combiner_eco,setup_slack_ns,0.007473
 harq_combiner_eco,synth_cells,49472
 harq_combiner_eco,timed_endpoints,38334
-harq_combiner_eco,wire_length_um,479170
+harq_combiner_eco,wire_length_um,479204
