@@ -270,3 +270,45 @@ wrap at the region's end all combine as in sequential order, because only weight
 Cancel and re-arm with weighted beats in flight behave as in the frozen block. The AC step and the
 latency of 8 cycles are unchanged, and the RA to RD path gains only a select and an increment inside
 one column.
+
+Clock gating of the macros
+--------------------------
+
+The clock gates of the 34 macro clock pins in release 1.2 were reviewed against the requirements and
+the built database of release 1.1. Rows 29 and 30 are that review's findings 12 and 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 29
+     - The clock tree step swaps every clock gate to ``ICGx3_ASAP7_75t_SL``, which slews at 80.7 ps
+       into 23 fF and about 90 ps into a 25 fF macro clock pin with its wire, against 60 ps. Repair
+       never resizes an ICG cell, and the tree's macro step would put the macro pins back on the
+       ungated branch buffer.
+     - high
+     - The macro clock gates are ``ICGx8DC_ASAP7_75t_SL``, kept out of the tree's swap and placed
+       beside their pins by the placement script. The branch buffer drives the gates' clock inputs.
+     - trial through global routing, closing run of release 1.2 (own clock script at every corner
+       and mode, with both pins of every macro clock gate in its list and 34 of 34 macro clock pins
+       driven by their gate)
+   * - 30
+     - Two further power levers undo earlier fixes for about 0.1 mW each. Without the 20 ps port
+       hold margin, sign-off run 11's -4.9 ps at FF on ``scan_in[10]`` comes back, and LVT clock
+       buffers add about 6 ps a stage against an insertion of 340.6 of 350 ps.
+     - medium
+     - The tree's cells and the port margin stay as in release 1.1. Further recovery is taken only
+       from data-path cells with positive slack after routing, with hold at FF read again in
+       both modes after each pass.
+     - closing run of release 1.2 (hold at FF in both modes, insertion at SS, power table by group)
+
+The review found sound the enables (each gate takes exactly the enable that its macro samples,
+registered a cycle earlier, with a whole cycle of setup), the behaviour of beats, drain reads,
+state and map accesses, same-address reads and writes, reset in mid-traffic, cancel and scan shift,
+the ECO's patches, the room for each gate within about 3 um of its pin, the insertion and skew, and
+the estimate of 103 mW for the ungated macro clock pins.

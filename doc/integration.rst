@@ -132,6 +132,11 @@ it.
 - The chip routes nothing over the block on M1 to M7. On M8 and M9 the abstract leaves free only
   the space between the strap pairs.
 
+From release 1.2 the macro clock pins are gated to lower the block's power. The power of each
+release, read at sign-off at TT on the workload, is in the target table of that release's section in
+*Apeldoorn-HARQ combiner slice*. The chip's power plan should take the figure of the release that it
+integrates, and the drop figures above were taken at release 1.1's power.
+
 Clock
 -----
 
@@ -169,6 +174,10 @@ the skew is 60.2 ps at SS and no clock pin is over the 60 ps slew limit (worst 5
 mean arrivals are the sign-off's from the same run, and the hand-off SDC counts from them. The
 earliest sink in the views is the divider flop, which is kept early on purpose and is no register
 of the data paths.
+
+From release 1.2 each of the 34 macro clock pins is driven by a clock gate of its own in the
+macro's wrapper, an ``ICGx8DC_ASAP7_75t_SL`` placed beside the pin and clocked from the macro's
+branch buffer. The gates add no pin and no clock, and the insertion and skew limits are unchanged.
 
 The port budgets count from the mean arrival at the block's registers, so the chip must bring the
 edge to the registers that exchange data with the block at that same time. In practice the chip's
@@ -332,7 +341,9 @@ The ``clk`` latencies count from the clock port and the ``axi_clk`` latencies fr
 
 The chip must read the kit's sequential libraries without the ICG's clock arc condition
 ``when : "(ENA) + (!ENA * SE)";``, as the flow and the sign-off do. With ``scan_en`` held at 1 that
-condition leaves every gated register without a clock in OpenSTA. With the kit's own files the
+condition leaves every gated register without a clock in OpenSTA. This applies as well to the 34
+macro clock gates of release 1.2, whose cell carries the same condition and would leave the macro
+clock pins without a clock. With the kit's own files the
 stand-alone read of shift mode at SS on release 1.0's database found 14,041 unconstrained endpoints
 and a worst hold of +33.3 ps at another register, and func mode gave the same figures with either
 set of files; this comparison was not repeated on release 1.1's database.
@@ -414,7 +425,7 @@ Scan and test mode
 
 In functional operation ``test_mode`` and ``scan_en`` are held at 0. For shift both are 1.
 ``test_mode`` feeds ``clk`` to the AXI domain so that one clock reaches every flop, and ``scan_en``
-opens every clock gate and selects the scan input of every flop.
+opens every clock gate, the macro clock gates included, and selects the scan input of every flop.
 
 - 16 chains from ``scan_in[i]`` to ``scan_out[i]``, 512 flops on chains 0 to 10 and 511 on chains 11
   to 15, as the record *Scan shift on the stitched database* lists them. The 16 chains passed the

@@ -65,7 +65,8 @@ Clocks and resets
      - 0 in functional operation. 1 clocks the AXI domain from ``clk`` for scan.
    * - ``scan_en``
      - in
-     - 0 in functional operation. 1 shifts the scan chains and opens every clock gate.
+     - 0 in functional operation. 1 shifts the scan chains and opens every clock gate, the SRAM
+       clock gates included.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - Scan chains. ``scan_out`` is 0 in functional operation before scan insertion.
@@ -97,6 +98,9 @@ and its release act on clock edges. A reset must be held low for at least 8 ``cl
 The ``axi_clk`` divider is not reset and runs from ``axi_phase`` at all times. No port accepts a
 transfer while the logic behind it is in reset: ``in_ready`` and ``dr_valid`` are 0 while the core
 is in reset and in the first cycle after it.
+
+From release 1.2 the clock of each SRAM port is gated inside the block with the enable that the SRAM
+samples on that edge. This saves power and changes nothing at the ports.
 
 Ingest port (west edge)
 -----------------------

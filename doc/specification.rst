@@ -51,6 +51,34 @@ two single-port macros ship without one, so ``macros/`` holds our behavioural mo
 that is written on the same edge returns the old word in these models, and the design never relies
 on the read port holding its value when no read was done.
 
+From release 1.2 each wrapper also gates its macro's clock pins, one ``clock_gate`` for each pin.
+``bank_ram`` has ``u_read_gate`` on ``rclk`` and ``u_write_gate`` on ``wclk``, and ``state_ram`` and
+``map_ram`` have ``u_gate`` on ``clk``, 34 gates in all. The macros' clock pins draw their clock
+energy on every edge whether or not the macro is accessed, and the gates stop them in idle cycles
+(section Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Source of the enable
+   * - ``u_read_gate`` (16)
+     - ``read_enable`` (``ren_in``)
+     - ``rd_read_enable[bank]``, the column's RD register
+   * - ``u_write_gate`` (16)
+     - ``write_enable`` (``wen_in``)
+     - ``wr_write_enable[bank]``, the column's WR register
+   * - ``u_gate`` in ``state_ram`` and ``map_ram``
+     - ``enable`` (``ce_in``)
+     - state port and occasion map logic, in the same cycle as ``ce_in``
+
+Each gate takes the enable that its macro samples at the same edge. Our models keep their read data
+while the read enable is low and write nothing while the write enable is low, so no value that a
+macro samples or returns changes. Read data is still valid in the cycle after a read and is held
+after it. The column enables come from registers one stage before the macro and have a whole cycle
+to reach their gates.
+
 Word mapping
 ~~~~~~~~~~~~
 
@@ -480,8 +508,10 @@ leaves 7,892 flops, or 493 to 494 a chain, shifted in about 4.9 us at 100 MHz. T
 not scanned.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, one for each register group that shares
-a real enable, with their test enable on ``scan_en`` so that shift opens every gate. Control flops
-that need a reset are gated only where the enable includes the reset.
+a real enable and one for each macro clock pin, with their test enable on ``scan_en`` so that shift
+opens every gate. In shift the macros are therefore clocked on every edge, as they were before the
+macro gates were added. Control flops that need a reset are gated only where the enable includes the
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -502,6 +532,10 @@ that need a reset are gated only where the enable includes the reset.
        entry, occasion valid bits, counters, AXI request and read data, register file request,
        response and configuration
      - write of the word or register
+   * - Accumulator macro clocks, one gate for each ``rclk`` and each ``wclk``
+     - read or write enable of that port
+   * - State and occasion map macro clocks, one gate each
+     - the macro's ``ce_in``
 
 Floorplan
 ---------
@@ -747,9 +781,22 @@ Timing plan
   A root buffer beside the clock pin drives the trunk to the tree's root at the core's centre, from
   where a balanced tree spreads to the registers and the clock gates.
 - The macros hang on the register tree with no planned offset. Each macro has a branch buffer of its
-  own beside its clock pins, fed from an inner buffer of the register tree and delayed to the
-  registers' median arrival. A planned offset of 40 to 60 ps would spend most of the skew budget and
-  shrink at FF, so it would not remove the hold cells anyway.
+  own (``BUFx24_ASAP7_75t_SL``) beside its clock gates, fed from an inner buffer of the register
+  tree. The buffer drives the clock inputs of the macro's gates, and the branch is delayed with delay
+  cells until the macro's clock pins see the registers' median arrival. The gate's delay takes the
+  place of about one delay cell. A planned offset of 40 to 60 ps would spend most of the skew budget
+  and shrink at FF, so it would not remove the hold cells anyway.
+- A macro clock pin is 25 fF. On it the tree's usual gate, ``ICGx3_ASAP7_75t_SL``, gives about 90 ps
+  of rise transition at SS against the 60 ps clock-path limit, and repair never resizes a clock gate.
+  The macro clock gates are therefore ``ICGx8DC_ASAP7_75t_SL`` (about 35 ps at 25 fF and 31 ps of
+  delay at SS). Placement swaps them to that cell and places each just outside the macro's halo at
+  the height of the pin it drives, with the two gates of a register file in neighbouring rows,
+  before detailed placement. The clock tree step leaves them out of its swap to ``ICGx3``, takes
+  their clock inputs off the clock net before the tree is built and hangs them on the branch buffer
+  after it.
+- The own clock script counts, at every corner and mode, the macro clock pins that are driven by the
+  gate of their own wrapper and fails unless all 34 are. It reads the slew at both pins of every
+  macro gate with the rest of the tree.
 - The divider register is clocked from the root buffer, so that the AXI tree starts early, and is
   delayed until the AXI registers meet the core registers' median arrival. The test mux's clock input
   is delayed to give the AXI registers the same arrival in test mode.
@@ -758,6 +805,44 @@ Timing plan
 - Static IR drop stays under 3% per rail with the macro powers above.
 - The design needs no false path or multicycle path. The crossings between ``clk`` and ``axi_clk``
   are single-cycle paths.
+
+Power
+-----
+
+Power is read at sign-off at TT on the workload bench run. Release 1.1 signed off at 171.79 mW, and
+its ECO configuration at 173.12 mW. Each figure includes 41.2 mW that the locked limits add as a fixed
+estimate for the macros (section Pins and power), which no change of the design moves.
+
+In release 1.1 the 34 macro clock pins ran on the free-running ``clk``. The macro Liberty charges
+about 1.345 pJ on every edge of each of these pins, with no enable condition, about 103 mW in all,
+whether the macro is accessed or not. Release 1.2 gates each pin (section Storage), and its goal is
+20% below release 1.1 on the same workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Release 1.1 (mW)
+     - Goal of release 1.2 (mW)
+   * - ``harq_combiner``
+     - 171.79
+     - at most 137.4
+   * - ``harq_combiner_eco``
+     - 173.12
+     - at most 138.5
+
+The sign-off power is broken down by group (macro clock pins, other macro pins, clock network,
+registers, hold buffers, port buffers, other logic) and by kind (internal, switching, leakage).
+
+Two further levers are not used, because each would save about 0.1 mW and undo an earlier timing fix.
+
+- The clock tree keeps release 1.1's cell sizes and threshold voltages. An SLVT to LVT swap adds
+  about 6 ps a stage, against an insertion of 340.6 ps at SS under the 350 ps limit.
+- Port paths keep their 20 ps hold margin in shift mode. At 10 ps, sign-off run 11 left
+  ``scan_in[10]`` 4.9 ps short of hold at FF (record *Sign-off run 11*).
+
+Any further recovery is taken only from data-path cells with positive slack after routing, and hold
+at FF is read again in both modes after each pass.
 
 Late ECO provision
 ------------------

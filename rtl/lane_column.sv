@@ -520,6 +520,7 @@ module lane_column
 
     bank_ram u_ram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read_enable  (rd_read_enable[bank]),
       .read_address (rd_read_address[bank]),
       .read_data    (read_data[bank]),

@@ -127,6 +127,7 @@ module process_control
 
   map_ram u_map_ram (
     .clk         (clk),
+    .scan_en     (scan_en),
     .enable      (map_ram_enable),
     .write_enable(map_ram_write_enable),
     .address     (map_ram_address),
@@ -241,6 +242,7 @@ module process_control
 
   state_ram u_state_ram (
     .clk         (clk),
+    .scan_en     (scan_en),
     .enable      (state_ram_enable),
     .write_enable(state_ram_write_enable),
     .address     (state_ram_address),

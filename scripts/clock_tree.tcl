@@ -19,6 +19,7 @@ set latency_limit [setting LATENCY_LIMIT_PS 350]
 set divided_limit [setting DIVIDED_LATENCY_LIMIT_PS 420]
 set skew_limit [setting SKEW_LIMIT_PS 80]
 set divided_clocks [setting DIVIDED_CLOCKS axi_clk]
+set macro_clock_pins [setting MACRO_CLOCK_PINS 34]
 
 set lines {}
 set failures 0
@@ -196,6 +197,38 @@ proc measure {} {
     }
   }
 
+  # MACRO CLOCK GATES
+  # Every macro clock pin must be driven by the clock gate of its own wrapper (u_macro's
+  # siblings), and both pins of that gate must be in the tree's pin list, so that their slew is
+  # read below.
+  set gated 0
+  set macro_pins 0
+  set gate_pins {}
+  set ungated {}
+  dict for {name pin} $sinks {
+    set instance [get_cells -of_objects $pin]
+    if {[get_property $instance ref_name] ni $::macro_names} {
+      continue
+    }
+    incr macro_pins
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set wrapper [regsub {u_macro$} [get_full_name $instance] {}]
+    if {[llength $driver] != 1} {
+      lappend ungated $name
+      continue
+    }
+    set gate [get_cells -of_objects $driver]
+    set input [get_pins -quiet [get_full_name $gate]/CLK]
+    if {![get_property $gate is_clock_gate] || ![string match $wrapper* [get_full_name $gate]] ||
+        $input eq "" || ![dict exists $tree_pins [get_full_name $driver]] ||
+        ![dict exists $tree_pins [get_full_name $input]]} {
+      lappend ungated $name
+      continue
+    }
+    incr gated
+    lappend gate_pins $input $driver
+  }
+
   # A register that feeds clock logic, such as the divider behind the test-mode mux, starts a
   # clock and is placed near the root on purpose. It is left out of the sinks.
   set generators {}
@@ -290,6 +323,16 @@ proc measure {} {
   }
   say [format "clock slew %.1f ps at %s, over %d clock tree pins (limit %s)" $worst_slew $worst_pin \
     [dict size $tree_pins] $::slew_limit]
+  set gate_slew -1
+  set gate_slew_pin ""
+  foreach pin $gate_pins {
+    if {[get_property $pin slew_max] > $gate_slew} {
+      set gate_slew [get_property $pin slew_max]
+      set gate_slew_pin [get_full_name $pin]
+    }
+  }
+  say [format "macro clock gates: %d of %d macro clock pins driven by their gate, %d gate pins in the list, worst slew %.1f ps at %s" \
+    $gated $macro_pins [llength $gate_pins] $gate_slew $gate_slew_pin]
   say "[llength $slow_pins] clock tree pins over the slew limit"
   foreach entry [lrange [lsort -real -decreasing -index 0 $slow_pins] 0 19] {
     say [format "  %.1f ps at %s" {*}$entry]
@@ -312,6 +355,11 @@ proc measure {} {
   }
   judge "clock slew" [expr {$worst_slew >= 0 && $worst_slew <= $::slew_limit}] \
     [format "%.1f ps at %s, limit %s ps" $worst_slew $worst_pin $::slew_limit]
+  set text "$gated of $macro_pins macro clock pins driven by their own gate, $::macro_clock_pins expected"
+  if {[llength $ungated]} {
+    append text ", not [lindex $ungated 0]"
+  }
+  judge "macro clock gates" [expr {$gated == $::macro_clock_pins && $macro_pins == $::macro_clock_pins}] $text
   set text "[llength $unclocked] register or macro clock pins see no clock on their active edge"
   if {[llength $unclocked]} {
     append text ", such as [lindex $unclocked 0]"
