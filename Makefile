@@ -39,8 +39,8 @@ check-floorplan: ci-place
 test: model-tests eco-model-tests functional early check-floorplan
 
 # OWN CHECKS
-# Targets that the sign-off command does not measure. Every check runs, and the target fails
-# at the end if any of them failed.
+# Targets that the sign-off command does not measure, and the power by group and kind from the
+# sign-off's power run. Every check runs, and the target fails at the end if any of them failed.
 # The ECO runs the same checks on its own sources, database and parasitics (eco-own-checks).
 OWN_DIR = build/own
 OWN_SOURCES = .
@@ -55,6 +55,8 @@ own-checks:
 	  || failed="$$failed figures"; \
 	THREADS=2 JOBS=$(OWN_JOBS) SEQ_LIB_DIR=$(abspath $(TIMING_LIB_DIR)) scripts/clock_tree.sh $(OWN_DB) $(OWN_DIR)/clock $(SIGNOFF_DIR)/parasitics \
 	  || failed="$$failed clock"; \
+	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_DIR) --odb $(OWN_DB) --limits signoff/harq_combiner.limits.toml \
+	  > $(OWN_DIR)/power.txt 2>&1 && cat $(OWN_DIR)/power.txt || { cat $(OWN_DIR)/power.txt; failed="$$failed power"; }; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # SIGN-OFF
