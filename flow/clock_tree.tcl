@@ -8,16 +8,38 @@ set start [clock seconds]
 
 # CLOCK GATES
 # The gates sit in every gated branch. The smallest one slewed at 50 ps into the long wire to its
-# subtree, so every gate becomes the stronger SLVT cell.
+# subtree, so every gate becomes the stronger SLVT cell. The macro clock gates keep the larger
+# cell that placement gave them, since each drives a 25 fF macro clock pin.
+proc macro_clock_pin {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] isBlock] && [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]}]
+}
+proc drives_macro_clock {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[macro_clock_pin $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set gates 0
+set macro_gates 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
-    incr gates
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
   }
+  if {[drives_macro_clock $inst]} {
+    incr macro_gates
+    continue
+  }
+  $inst swapMaster $gate_master
+  incr gates
 }
-puts "clock gates as $::env(CLOCK_GATE_CELL): $gates"
+puts "clock gates as $::env(CLOCK_GATE_CELL): $gates, macro clock gates kept: $macro_gates"
 
 # TEST MUX
 # Synthesis builds the AXI clock's test mux from small gates, whose output slew on the clock
@@ -58,23 +80,28 @@ foreach iterm [[$block findNet clk] getITerms] {
 }
 puts "test mux clock inputs taken off: [llength $mux_clock_pins]"
 
-# MACRO CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree with the clock gates, which it then
-# balances against the registers by delaying the whole register tree. Their clock pins come off
-# before the tree and go onto the register tree after.
-set macro_clock_pins [dict create]
+# MACRO CLOCK GATES
+# The tree builder would put the macro clock gates on a tree of their own, which it then balances
+# against the registers by delaying the whole register tree. Their clock inputs come off before
+# the tree and go onto a branch of the register tree after.
+set macro_gate_pins [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      dict lappend macro_clock_pins [$inst getName] $iterm
-      $iterm disconnect
+    if {![macro_clock_pin $iterm] || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set gate [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is driven by [$gate getName], not a clock gate"
+    }
+    dict lappend macro_gate_pins [$inst getName] [$gate findITerm CLK]
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "macros taken off the tree: [dict size $macro_clock_pins]"
+puts "macros whose gates are taken off the tree: [dict size $macro_gate_pins]"
 
 # CLOCK TREE
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -188,6 +215,10 @@ proc registers_below {net} {
       lappend found [$inst getName]/CLK
       continue
     }
+    # Only buffers and gates carry the clock on, and a macro's outputs are data.
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
     foreach out [$inst getITerms] {
       if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
         set found [concat $found [registers_below [$out getNet]]]
@@ -198,6 +229,32 @@ proc registers_below {net} {
 }
 set late_limit [expr {$median + $::env(CLOCK_LATE_WINDOW_PS) * 1e-12}]
 set early_limit [expr {$median - $::env(CLOCK_REMOVAL_WINDOW_PS) * 1e-12}]
+
+# Earliest and latest arrival and count of the registers, if one is late and a step earlier
+# leaves all of them within the removal window, else nothing.
+proc late_only {pins step} {
+  set arrivals {}
+  foreach pin $pins {
+    if {[dict exists $::arrival_of $pin]} {
+      lappend arrivals [dict get $::arrival_of $pin]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  if {![llength $arrivals] || [lindex $arrivals end] <= $::late_limit ||
+      [lindex $arrivals 0] - $step < $::early_limit} {
+    return {}
+  }
+  return [list [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
+}
+
+proc make_earlier {pins step} {
+  foreach pin $pins {
+    if {[dict exists $::arrival_of $pin]} {
+      dict set ::arrival_of $pin [expr {[dict get $::arrival_of $pin] - $step}]
+    }
+  }
+}
+
 set removed {}
 set changed 1
 while {$changed} {
@@ -208,17 +265,9 @@ while {$changed} {
     }
     set name [$inst getName]
     set step [expr {[latest_arrival $name/Y] - [latest_arrival $name/A]}]
-    set pins {}
-    set arrivals {}
-    foreach pin [registers_below [[$inst findITerm Y] getNet]] {
-      if {[dict exists $arrival_of $pin]} {
-        lappend pins $pin
-        lappend arrivals [dict get $arrival_of $pin]
-      }
-    }
-    set arrivals [lsort -real $arrivals]
-    if {![llength $arrivals] || [lindex $arrivals end] <= $late_limit ||
-        [lindex $arrivals 0] - $step < $early_limit} {
+    set pins [registers_below [[$inst findITerm Y] getNet]]
+    set late [late_only $pins $step]
+    if {![llength $late]} {
       continue
     }
     set input_net [[$inst findITerm A] getNet]
@@ -231,18 +280,74 @@ while {$changed} {
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output_net
-    foreach pin $pins {
-      dict set arrival_of $pin [expr {[dict get $arrival_of $pin] - $step}]
-    }
+    make_earlier $pins $step
     lappend removed $name
     puts [format "late branch: %s removed, %d registers from %.1f to %.1f ps before" $name \
-      [llength $arrivals] [expr {[lindex $arrivals 0] * 1e12}] [expr {[lindex $arrivals end] * 1e12}]]
+      [lindex $late 2] [expr {[lindex $late 0] * 1e12}] [expr {[lindex $late 1] * 1e12}]]
     set changed 1
     break
   }
 }
 puts "late branches: [llength $removed] delay buffers removed"
 estimate_parasitics -placement
+
+# A buffer that also feeds early registers stays, but a load of it whose registers are all late
+# moves to the buffer's input. In the first trial of the gated macros delaybuf_10_clk, kept for
+# its other loads, put the RA registers of column 3 at 360.9 ps, and clkbuf_leaf_8_clk, which
+# drives registers at 285 ps beside a process gate, put that gate's registers at 351.2 ps, both
+# over the 350 ps limit.
+# The arrivals are measured again first, since the steps above change the tree.
+proc bypass_late_loads {} {
+  set block [ord::get_db_block]
+  foreach pin [dict keys $::arrival_of] {
+    set arrival [latest_arrival $pin]
+    if {$arrival ne ""} {
+      dict set ::arrival_of $pin $arrival
+    }
+  }
+  set bypassed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]] || [regexp {^clkbuf_(port|trunk)} [$inst getName]] ||
+        ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set step [expr {[latest_arrival $name/Y] - [latest_arrival $name/A]}]
+    set input_net [[$inst findITerm A] getNet]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match *DF* [[$load getMaster] getName]]} {
+        set below [list [$load getName]/CLK]
+      } else {
+        set below {}
+        if {![regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+          continue
+        }
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            set below [concat $below [registers_below [$out getNet]]]
+          }
+        }
+      }
+      set late [late_only $below $step]
+      if {![llength $late]} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $input_net
+      make_earlier $below $step
+      incr bypassed
+      puts [format "late load: %s of %s moved to its input, %d registers from %.1f to %.1f ps before" \
+        [$load getName] $name [lindex $late 2] [expr {[lindex $late 0] * 1e12}] [expr {[lindex $late 1] * 1e12}]]
+    }
+  }
+  puts "late loads: $bypassed moved ahead of their buffer"
+  estimate_parasitics -placement
+}
+bypass_late_loads
 
 # STRONG BUFFERS
 # A buffer whose loads see a slow edge takes the stronger buffer. On late branches the stronger
@@ -283,7 +388,12 @@ proc strengthen_slow_buffers {} {
 # REPEATERS
 # Where a strong buffer still gives a far load a slow edge, the tree builder has spread its loads
 # over a long net (one reached 62.8 ps at a leaf buffer 90 um from its driver). The slow loads
-# then take a repeater halfway between the driver and their centre.
+# then take a driver of their own. A repeater would add a stage: in the first trial of the gated
+# macros one behind clkbuf_2_0__f_clk_regs put 14 south-west registers at 364.6 ps, over the
+# 350 ps insertion limit. So the new driver is a copy of the buffer on the same input net, halfway
+# between the input's driver and the slow loads' centre, and a repeater is used only where the
+# input has no driver cell.
+set repeater_count 0
 proc add_repeaters {} {
   set block [ord::get_db_block]
   set repeaters 0
@@ -296,6 +406,7 @@ proc add_repeaters {} {
       continue
     }
     set slow {}
+    set slow_iterms {}
     set x 0.0
     set y 0.0
     foreach iterm [$output_net getITerms] {
@@ -303,6 +414,7 @@ proc add_repeaters {} {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         if {[get_property $pin slew_max] > $::env(CLOCK_REPEATER_SLEW_PS)} {
           lappend slow $pin
+          lappend slow_iterms $iterm
           lassign [pin_location $iterm] pin_x pin_y
           set x [expr {$x + $pin_x}]
           set y [expr {$y + $pin_y}]
@@ -312,26 +424,34 @@ proc add_repeaters {} {
     if {![llength $slow]} {
       continue
     }
-    lassign [$inst getLocation] driver_x driver_y
-    set x [expr {([um $driver_x] + $x / [llength $slow]) / 2}]
-    set y [expr {([um $driver_y] + $y / [llength $slow]) / 2}]
-    insert_buffer -buffer_cell $::env(CLOCK_STRONG_BUFFER) -load_pins $slow -location [list $x $y] \
-      -buffer_name clkrep -net_name clknet_rep
-    puts [format "repeater for %d loads of %s at (%.1f, %.1f)" [llength $slow] [$inst getName] $x $y]
+    set input [[$inst findITerm A] getNet]
+    set source [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+    if {$source ne "NULL"} {
+      lassign [pin_location $source] source_x source_y
+      set x [expr {($source_x + $x / [llength $slow]) / 2}]
+      set y [expr {($source_y + $y / [llength $slow]) / 2}]
+      set copy [add_buffer clkbuf_rep_$::repeater_count [$inst getMaster] $input $x $y]
+      incr ::repeater_count
+      foreach iterm $slow_iterms {
+        $iterm disconnect
+        $iterm connect [[$copy findITerm Y] getNet]
+      }
+      puts [format "copy of %s for %d slow loads at (%.1f, %.1f)" [$inst getName] [llength $slow] $x $y]
+    } else {
+      lassign [$inst getLocation] driver_x driver_y
+      set x [expr {([um $driver_x] + $x / [llength $slow]) / 2}]
+      set y [expr {([um $driver_y] + $y / [llength $slow]) / 2}]
+      insert_buffer -buffer_cell $::env(CLOCK_STRONG_BUFFER) -load_pins $slow -location [list $x $y] \
+        -buffer_name clkrep -net_name clknet_rep
+      puts [format "repeater for %d loads of %s at (%.1f, %.1f)" [llength $slow] [$inst getName] $x $y]
+    }
     incr repeaters
   }
   estimate_parasitics -placement
   puts "repeaters for far loads: $repeaters"
 }
-strengthen_slow_buffers
-add_repeaters
 
-# MACRO BRANCHES
-# Each macro gets a branch of its own: a buffer beside its clock pins, fed from the nearest inner
-# buffer of the register tree that is early enough, and delayed to the registers' median arrival.
-# A register file's two clock pins load the branch buffer with about 50 fF, on which a BUFx12
-# slewed at 60.5 ps at the slow corner after routing.
-set branch_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)]
+# Placed buffer on a new clock net.
 proc add_buffer {name master input x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
@@ -343,6 +463,106 @@ proc add_buffer {name master input x y} {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
+
+# FAR LOADS
+# The macro branches put their first delay buffers beside the inner buffer that feeds them, while
+# the same net may go on to leaf buffers far away. In release 1.0 clkbuf_2_2__f_clk drove seven
+# buffers within 18 um and three leaf buffers 50 to 63 um east. Routed, the far leaves slewed at
+# 63.6 ps, against 45.2 ps estimated from placement and 53.6 ps from global routing, although the
+# routed wire's resistance and capacitance were within 5% of the global routing's. The near loads
+# hang their capacitance on the start of the far loads' wire. An inner net with loads beside its
+# driver and beyond CLOCK_FAR_LOAD_UM, whose far loads slew over CLOCK_SLEW_TARGET_PS, gives the
+# far loads a driver of their own: the same cell on the same input net, halfway from the input's
+# driver to the far loads' centre. The far loads gain no stage and see a shorter, lighter wire,
+# so their edge and their arrival both come earlier.
+proc split_far_loads {} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(clkbuf|delaybuf)_} $name] || [regexp {^clkbuf_(port|trunk)} $name] ||
+        ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [pin_location [$inst findITerm Y]] driver_x driver_y
+    set near {}
+    set far {}
+    set inner 1
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set inner 0
+        break
+      }
+      lassign [pin_location $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(CLOCK_FAR_LOAD_UM)} {
+        lappend far $iterm
+      } else {
+        lappend near $iterm
+      }
+    }
+    if {!$inner || ![llength $far] || ![llength $near]} {
+      continue
+    }
+    set far_x 0.0
+    set far_y 0.0
+    set far_pins {}
+    foreach iterm $far {
+      lassign [pin_location $iterm] x y
+      set far_x [expr {$far_x + $x / [llength $far]}]
+      set far_y [expr {$far_y + $y / [llength $far]}]
+      lappend far_pins [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+    set before {}
+    foreach pin $far_pins {
+      lappend before [format %.1f [get_property [get_pins $pin] slew_max]]
+    }
+    # A split makes the far leaves earlier as well, which costs setup on the paths that they
+    # capture. In sign-off run 10 a split of far loads at 43.9 ps turned an input path into
+    # stale_result_reg from +17.9 to -7.6 ps, so only far loads slower than the target are split.
+    if {[tcl::mathfunc::max {*}$before] <= $::env(CLOCK_SLEW_TARGET_PS)} {
+      continue
+    }
+    lassign [pin_location [$input getFirstOutput]] source_x source_y
+    set x [expr {($source_x + $far_x) / 2}]
+    set y [expr {($source_y + $far_y) / 2}]
+    set clone [add_buffer ${name}_far [$inst getMaster] $input $x $y]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect [[$clone findITerm Y] getNet]
+    }
+    estimate_parasitics -placement
+    set after {}
+    foreach pin $far_pins {
+      lappend after [format %.1f [get_property [get_pins $pin] slew_max]]
+    }
+    puts [format "far loads: %d of %d loads of %s to %s at (%.1f, %.1f), slew %s -> %s ps" [llength $far] \
+      [expr {[llength $far] + [llength $near]}] $name [$clone getName] $x $y $before $after]
+    incr split
+  }
+  puts "far loads: $split nets split"
+}
+
+# Far loads are split off before the first repeaters too. In the first trial of the gated macros
+# a repeater for a south-west leaf 85 um from its driver added a stage in front of 14 registers,
+# which then arrived at 364.6 ps, over the 350 ps insertion limit. A split adds no stage.
+split_far_loads
+strengthen_slow_buffers
+add_repeaters
+
+# MACRO BRANCHES
+# Each macro gets a branch of its own: a buffer beside the clock gates of its pins, fed from the
+# nearest inner buffer of the register tree that is early enough, and delayed until the macro's
+# clock pins see the registers' median arrival. The gates' delay of about 30 ps takes the place
+# of one delay cell.
+set branch_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)]
 
 # Inner buffers of the register tree drive only other buffers. Each branch takes its clock from
 # the nearest one, which is early enough for the delay that follows.
@@ -380,40 +600,54 @@ foreach buffer [inner_buffers $root_net] {
 puts "inner buffers of the tree early enough for a branch: [llength $inner]"
 
 set branches {}
-dict for {macro pins} $macro_clock_pins {
-  set x 1e9
+set branches_of [dict create]
+dict for {macro pins} $macro_gate_pins {
+  set x 0.0
   set y 0.0
-  set count 0
   foreach pin $pins {
     lassign [pin_location $pin] pin_x pin_y
-    set x $pin_x
-    set y [expr {$y + $pin_y}]
-    incr count
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
   }
   set source $root_net
   set source_location [list [um [expr {[$port_box xMax] + 1000}]] [um [$port_box yMin]]]
+  # A source serves at most CLOCK_BRANCH_FANOUT branches. In the first trial of the gated macros
+  # one delay buffer in the middle of the east columns fed seven branches over 40 to 70 um, which
+  # put them 50 ps after the median before any delay cell, so they got no delay chain to repeat
+  # the wire, and the east branch buffers slewed at up to 64 ps.
   set best_distance 1e18
+  set best ""
   foreach buffer $inner {
+    if {[dict exists $branches_of $buffer] && [dict get $branches_of $buffer] >= $::env(CLOCK_BRANCH_FANOUT)} {
+      continue
+    }
     lassign [$buffer getLocation] buffer_x buffer_y
-    set distance [expr {abs([um $buffer_x] - $x) + abs([um $buffer_y] - $y / $count)}]
+    set distance [expr {abs([um $buffer_x] - $x) + abs([um $buffer_y] - $y)}]
     if {$distance < $best_distance} {
       set source [[$buffer findITerm Y] getNet]
       set source_location [list [um $buffer_x] [um $buffer_y]]
       set best_distance $distance
+      set best $buffer
     }
   }
-  # The buffer goes just outside the macro edge that carries the pins.
-  set macro_box [[[lindex $pins 0] getInst] getBBox]
-  if {$x - [um [$macro_box xMin]] < [um [$macro_box xMax]] - $x} {
-    set x [expr {[um [$macro_box xMin]] - 2}]
-  } else {
-    set x [expr {[um [$macro_box xMax]] + 1}]
+  if {$best ne ""} {
+    dict incr branches_of $best
   }
-  set branch [add_buffer clkbuf_macro_[expr {[llength $branches] / 3}] $branch_master $source $x [expr {$y / $count}]]
+  # The buffer goes on the far side of the gates from the macro.
+  set macro_box [[$block findInst $macro] getBBox]
+  set side [expr {$x < ([um [$macro_box xMin]] + [um [$macro_box xMax]]) / 2 ? -1 : 1}]
+  set branch [add_buffer clkbuf_macro_[expr {[llength $branches] / 3}] $branch_master $source \
+    [expr {$x + $side * 3}] $y]
   foreach pin $pins {
     $pin connect [[$branch findITerm Y] getNet]
   }
-  lappend branches $branch [lindex $pins 0] $source_location
+  set sample ""
+  foreach iterm [[$block findInst $macro] getITerms] {
+    if {$sample eq "" && [macro_clock_pin $iterm]} {
+      set sample $iterm
+    }
+  }
+  lappend branches $branch $sample $source_location
 }
 estimate_parasitics -placement
 # The delay cells are inserted beside the source and then spread evenly along the way to the
@@ -450,6 +684,23 @@ foreach {branch sample_pin source_location} $branches {
   spread_chain $branch $source_location
 }
 estimate_parasitics -placement
+
+# Spreading the chain shortens the wire that its last cell drives, so a branch can come out
+# early again (one went from 319.8 to 283.1 ps in the first trial of the gated macros). Each
+# branch is delayed once more and spread again.
+foreach {branch sample_pin source_location} $branches {
+  set input [get_pins [$branch getName]/A]
+  set sample [get_full_name [get_pins [[$sample_pin getInst] getName]/[[$sample_pin getMTerm] getName]]]
+  set before [latest_arrival $sample]
+  set offset [expr {$before - [latest_arrival [get_full_name $input]]}]
+  set added [delay_to [list $input] [expr {$median - $offset}] $source_location]
+  if {$added} {
+    spread_chain $branch $source_location
+    estimate_parasitics -placement
+    puts [format "%s: %.1f -> %.1f ps with %d more delay buffers" [$branch getName] [expr {$before * 1e12}] \
+      [expr {[latest_arrival $sample] * 1e12}] $added]
+  }
+}
 foreach {branch sample_pin source_location} $branches {
   set sample [get_full_name [get_pins [[$sample_pin getInst] getName]/[[$sample_pin getMTerm] getName]]]
   puts [format "%s spread: %.1f ps" [$branch getName] [expr {[latest_arrival $sample] * 1e12}]]
@@ -564,92 +815,6 @@ puts "early branches: $raised delay buffers, $candidates leaf nets, $early early
 global_connect
 detailed_placement -max_displacement {50 40}
 check_placement -verbose
-
-# FAR LOADS
-# The macro branches put their first delay buffers beside the inner buffer that feeds them, while
-# the same net may go on to leaf buffers far away. In release 1.0 clkbuf_2_2__f_clk drove seven
-# buffers within 18 um and three leaf buffers 50 to 63 um east. Routed, the far leaves slewed at
-# 63.6 ps, against 45.2 ps estimated from placement and 53.6 ps from global routing, although the
-# routed wire's resistance and capacitance were within 5% of the global routing's. The near loads
-# hang their capacitance on the start of the far loads' wire. An inner net with loads beside its
-# driver and beyond CLOCK_FAR_LOAD_UM, whose far loads slew over CLOCK_SLEW_TARGET_PS, gives the
-# far loads a driver of their own: the same cell on the same input net, halfway from the input's
-# driver to the far loads' centre. The far loads gain no stage and see a shorter, lighter wire,
-# so their edge and their arrival both come earlier.
-proc split_far_loads {} {
-  set block [ord::get_db_block]
-  set split 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![regexp {^(clkbuf|delaybuf)_} $name] || [regexp {^clkbuf_(port|trunk)} $name] ||
-        ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    if {$input eq "NULL" || $output eq "NULL" || [$input getFirstOutput] eq "NULL"} {
-      continue
-    }
-    lassign [pin_location [$inst findITerm Y]] driver_x driver_y
-    set near {}
-    set far {}
-    set inner 1
-    foreach iterm [$output getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-        set inner 0
-        break
-      }
-      lassign [pin_location $iterm] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(CLOCK_FAR_LOAD_UM)} {
-        lappend far $iterm
-      } else {
-        lappend near $iterm
-      }
-    }
-    if {!$inner || ![llength $far] || ![llength $near]} {
-      continue
-    }
-    set far_x 0.0
-    set far_y 0.0
-    set far_pins {}
-    foreach iterm $far {
-      lassign [pin_location $iterm] x y
-      set far_x [expr {$far_x + $x / [llength $far]}]
-      set far_y [expr {$far_y + $y / [llength $far]}]
-      lappend far_pins [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-    }
-    set before {}
-    foreach pin $far_pins {
-      lappend before [format %.1f [get_property [get_pins $pin] slew_max]]
-    }
-    # A split makes the far leaves earlier as well, which costs setup on the paths that they
-    # capture. In sign-off run 10 a split of far loads at 43.9 ps turned an input path into
-    # stale_result_reg from +17.9 to -7.6 ps, so only far loads slower than the target are split.
-    if {[tcl::mathfunc::max {*}$before] <= $::env(CLOCK_SLEW_TARGET_PS)} {
-      continue
-    }
-    lassign [pin_location [$input getFirstOutput]] source_x source_y
-    set x [expr {($source_x + $far_x) / 2}]
-    set y [expr {($source_y + $far_y) / 2}]
-    set clone [add_buffer ${name}_far [$inst getMaster] $input $x $y]
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect [[$clone findITerm Y] getNet]
-    }
-    estimate_parasitics -placement
-    set after {}
-    foreach pin $far_pins {
-      lappend after [format %.1f [get_property [get_pins $pin] slew_max]]
-    }
-    puts [format "far loads: %d of %d loads of %s to %s at (%.1f, %.1f), slew %s -> %s ps" [llength $far] \
-      [expr {[llength $far] + [llength $near]}] $name [$clone getName] $x $y $before $after]
-    incr split
-  }
-  puts "far loads: $split nets split"
-}
 
 # SLEW AFTER THE BRANCHES
 # The macro branches and delay buffers add loads to inner buffers after the strong-buffer and

@@ -16,6 +16,52 @@ repair_design -verbose
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
 
+# MACRO CLOCK GATES
+# Each macro clock pin has a gate of its own in the macro's wrapper. On a 25 fF pin the tree's
+# usual gate slews at about 90 ps at the slow corner, so these gates take the large cell. Each is
+# placed just outside the macro's halo at the height of the pin that it drives, the two gates of
+# a register file in neighbouring rows, so that the gated net stays a few microns long.
+set gate_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE_CELL)]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [um [$row_height getHeight]]
+set core_bottom [um [[$block getCoreArea] yMin]]
+set placed_gates 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  set taken {}
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set gate [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is driven by [$gate getName], not a clock gate"
+    }
+    $gate swapMaster $gate_master
+    set pin_box [$iterm getBBox]
+    set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set gate_width [um [$gate_master getWidth]]
+    if {$pin_x - [um [$macro_box xMin]] < [um [$macro_box xMax]] - $pin_x} {
+      set x [expr {[um [$macro_box xMin]] - $::env(MACRO_HALO) - $gate_width - 0.2}]
+    } else {
+      set x [expr {[um [$macro_box xMax]] + $::env(MACRO_HALO) + 0.2}]
+    }
+    set row [expr {int(floor(($pin_y - $core_bottom) / $row_height))}]
+    while {[lsearch -exact $taken $row] >= 0} {
+      incr row -1
+    }
+    lappend taken $row
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$core_bottom + $row * $row_height}]]
+    $gate setPlacementStatus PLACED
+    incr placed_gates
+  }
+}
+puts "macro clock gates as $::env(MACRO_CLOCK_GATE_CELL) beside their pins: $placed_gates"
+
 # DETAILED PLACEMENT
 # A pin channel is 33.6 um deep, more than the default 100 rows of vertical search, so a
 # crowded channel can only be emptied with a longer reach.
@@ -56,6 +102,7 @@ puts $report "setup violations   [sta::endpoint_violation_count max]"
 puts $report "max slew           [sta::max_slew_violation_count] violations"
 puts $report "max capacitance    [sta::max_capacitance_violation_count] violations"
 puts $report "cells              $cells (without taps)"
+puts $report "macro clock gates  $placed_gates"
 puts $report [format "SLVT share         %.1f %%" [expr {100.0 * $slvt / $cells}]]
 puts $report [format "cell area          %.1f um2 (with taps)" $cell_area]
 puts $report [format "utilisation        %.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_um2}]]

@@ -219,6 +219,26 @@ without the 4,643.8 um2 of macros.
      - 0 (router)
      - not read
      - closure_run11
+   * - trial of the macro clock gates, tree version 1 (gates on the branch buffers)
+     - f31204c
+     - clock tree (stopped)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not read
+     - trial_clock_gating
+   * - trial of the macro clock gates, tree version 4
+     - f31204c
+     - global routing, own clock script and power estimate
+     - -71.7 (flow view, AXI outputs), core -10.0
+     - -214.7
+     - -50.3 ps (FF, before the routed repair)
+     - 0
+     - not run
+     - 7,995.0 (with taps, release 1.1 7,837.1 at this stage)
+     - trial_clock_gating
 
 Open points
 -----------

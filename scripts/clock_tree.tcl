@@ -143,8 +143,20 @@ proc measure {} {
   } else {
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER M5]
-    estimate_parasitics -placement
-    set parasitics "estimated from placement, no SPEF given"
+    set guided 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[llength [$net getGuides]]} {
+        incr guided
+        break
+      }
+    }
+    if {$guided} {
+      estimate_parasitics -global_routing
+      set parasitics "estimated from global routing, no SPEF given"
+    } else {
+      estimate_parasitics -placement
+      set parasitics "estimated from placement, no SPEF given"
+    }
   }
   sta::find_timing 1
   say "clock_tree $::corner $::mode on [file tail $::database], parasitics $parasitics"
@@ -219,7 +231,7 @@ proc measure {} {
     }
     set gate [get_cells -of_objects $driver]
     set input [get_pins -quiet [get_full_name $gate]/CLK]
-    if {![get_property $gate is_clock_gate] || ![string match $wrapper* [get_full_name $gate]] ||
+    if {![get_property $gate is_clock_gate] || ![string equal -length [string length $wrapper] $wrapper [get_full_name $gate]] ||
         $input eq "" || ![dict exists $tree_pins [get_full_name $driver]] ||
         ![dict exists $tree_pins [get_full_name $input]]} {
       lappend ungated $name
