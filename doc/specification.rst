@@ -810,7 +810,7 @@ Power
 -----
 
 Power is read at sign-off at TT on the workload bench run. Release 1.1 signed off at 171.79 mW, and
-its ECO configuration at 173.12 mW. Each figure includes 41.2 mW that the locked limits add as a fixed
+its ECO configuration at 173.12 mW. Each figure includes 41.2 mW that the specification's limits add as a fixed
 estimate for the macros (section Pins and power), which no change of the design moves.
 
 In release 1.1 the 34 macro clock pins ran on the free-running ``clk``. The macro Liberty charges

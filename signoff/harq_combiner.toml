@@ -76,3 +76,9 @@ reason = "lane 31 always belongs to word A (all ones shifted left by at most 31)
 # POWER
 [power]
 workload = "test=workload"
+
+# Release 1.2 gates the macro clock pins for at least 20% less power than release 1.1 (171.79 mW)
+# on the same workload.
+[[goal]]
+figure = "power_mw"
+max = 137.4

@@ -42,6 +42,12 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 
+# Release 1.2 gates the macro clock pins for at least 20% less power than release 1.1 (173.12 mW)
+# on the same workload.
+[[goal]]
+figure = "power_mw"
+max = 138.5
+
 # MODES
 [[mode]]
 name = "func"

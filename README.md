@@ -22,6 +22,31 @@ clock buffers and gates than from leaf buffers to registers), and the pins black
 die edge: ingest on the west, drain and decoder result on the east, AXI, occasion and test on the
 south. Signal wires, power straps, fillers and taps are left out.
 
+## Release 1.2, in progress
+
+Release 1.2 is to be the same block at every target of release 1.1 at a power at least 20% lower:
+at most 137.4 mW for the frozen block and 138.5 mW for the ECO on the same workload run, added as
+goals on `power_mw` to both sign-off configurations. It has not been released: the head of main
+holds its RTL and flow, and release 1.1 stays buildable from its commit, bc099e1, whose figures
+are in the next section.
+
+- Power breakdown of release 1.1 (record "Power breakdown of release 1.1", scripts/power_breakdown.py
+  on the release run's sign-off folder, equal to the sign-off's 171.79 mW): the 34 macro clock
+  pins draw 102.99 mW, 60% of the figure, at 1.345 pJ an edge on the free-running clock. The
+  macro estimate of the specification adds a fixed 41.20 mW. The clock network draws 9.29 mW,
+  the registers 7.90 mW, hold and port buffers 1.17 mW and all other logic 6.40 mW.
+- RTL change after freeze, for that reason (f31204c): each macro clock pin has its own clock gate
+  in its wrapper, enabled by the access enable that the macro samples at that edge (specification
+  section "Storage", design review rows 29 and 30). The testbench, unchanged, passes on the
+  RTL, with mutants (100% and 95%, survivor 102 only) and coverage (100% lines, 99.26% branches)
+  as in release 1.1 (`make functional` on f31204c).
+- Clock tree for the gates (8e37248): ICGx8DC_ASAP7_75t_SL gates placed beside their pins, kept
+  out of the tree's gate swap, with their clock inputs on the macro branches. The trial through
+  global routing (record "Trial of the macro clock gates through global routing") put 34 of 34
+  macro clock pins on their gate, with a clock slew of 59.3 ps, a skew of 64.7 ps and an
+  insertion of 365.2 ps on global-routing parasitics (release 1.1: 59.4, 62.8 and 361.9 ps at the
+  same stage, 51.4, 60.2 and 340.6 ps routed), no overflow, and a power estimate of 93.7 mW.
+
 ## Release 1.1
 
 Release 1.1 is commit bc099e1. Its figures come from one run, the release run of release 1.1:
