@@ -239,6 +239,16 @@ without the 4,643.8 um2 of macros.
      - not run
      - 7,995.0 (with taps, release 1.1 7,837.1 at this stage)
      - trial_clock_gating
+   * - trial of the macro clock gates, tree version 4, detailed routing
+     - f31204c
+     - detailed routing pass 3 (stopped at the end of the session)
+     - not timed
+     - not timed
+     - not run
+     - 0
+     - 1,892 router violations after pass 2
+     - not read
+     - trial_clock_gating
 
 Open points
 -----------

@@ -133,10 +133,42 @@ synthesis have no name in release 1.1's activity and take OpenSTA's propagated d
 figure is an estimate. At 93.7 mW it is 78 mW under release 1.1 and 44 mW under the goal of
 137.4 mW, so no further recovery is taken (the plan's data-path swaps would give well under 1 mW).
 
+Detailed routing
+----------------
+
+The trial's database went on to detailed routing (``make gds THREADS=10`` in the same build
+folder, from 04:12). It converged like release 1.1's routing but slower, and the run was stopped
+at the end of the working session in the fourth pass, so no routed figure, extraction or sign-off
+of the gated design exists from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Release 1.1 (violations)
+     - Trial (violations)
+     - Trial (minutes)
+   * - 0
+     - 18,846
+     - 18,152
+     - 31
+   * - 1
+     - 2,656
+     - 2,834
+     - 45
+   * - 2
+     - 2,036
+     - 1,892
+     - 36
+   * - 3
+     - 51
+     - stopped
+     -
+
 Not checked
 -----------
 
 - The shift mode, the TT and FF corners and the routed parasitics were not read by the own clock
   script at this stage.
-- The sign-off command was not run on the trial.
+- The sign-off command was not run on the trial, and detailed routing did not finish.
 - Tree version 3's second late-load pass was stopped at the tree stage and never routed.

@@ -47,6 +47,22 @@ are in the next section.
   insertion of 365.2 ps on global-routing parasitics (release 1.1: 59.4, 62.8 and 361.9 ps at the
   same stage, 51.4, 60.2 and 340.6 ps routed), no overflow, and a power estimate of 93.7 mW.
 
+Still open for release 1.2:
+
+- No routed sign-off of the gated design exists yet, so every release 1.2 figure above is from
+  global routing, and the power is an estimate on release 1.1's activity. The closing run (`make
+  signoff` on a clean checkout, both configurations) and `make handoff` decide the release.
+- The insertion delay is the nearest target: 365.2 ps on global-routing parasitics, against
+  361.9 ps for release 1.1 there, which routed at 340.6 ps.
+- After global routing the worst core setup path is -10.0 ps in the flow's view
+  (`unexpected_result_reg`), where release 1.1 had +7.9 ps at that stage. The routed repair
+  follows it.
+- The trial went on into detailed routing, which converged like release 1.1's (1,892 violations
+  after the third pass, against 2,036) but was stopped in the fourth pass at the end of a working
+  session, so nothing of it was extracted.
+- The ECO has not been built on the gated frozen block.
+- No further power recovery is planned, because the estimate is 44 mW under the goal.
+
 ## Release 1.1
 
 Release 1.1 is commit bc099e1. Its figures come from one run, the release run of release 1.1:
