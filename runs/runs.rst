@@ -249,6 +249,36 @@ without the 4,643.8 um2 of macros.
      - 1,892 router violations after pass 2
      - not read
      - trial_clock_gating
+   * - first closing run of release 1.2, make signoff of ead7508 from an empty build folder, then the frozen block's sign-off by hand
+     - f31204c
+     - frozen GDS and sign-off (SIGNOFF FAIL: slack, routing), own checks (all pass); ECO stopped in its repair stage
+     - -22.6 (internal), +15.6 (output)
+     - -25.5
+     - -3.7 ps (FF, macro write-mask pin)
+     - 0
+     - 2 sign-off markers (M4 spacing and end of line, one spot)
+     - 7,878.1
+     - closing_run_1_2
+   * - setup trial on the first closing run: SETUP_MARGIN_PS=30 at placement
+     - f31204c
+     - global routing
+     - -70.9 (flow view, AXI outputs), core -28.7
+     - -370.0
+     - -57.0 ps (FF, before the routed repair)
+     - 0
+     - not run
+     - not read
+     - closing_run_1_2
+   * - setup trial on the first closing run: CLOCK_EARLY_WINDOW_PS=15
+     - f31204c
+     - global routing
+     - -71.2 (flow view, AXI outputs), core -11.9
+     - -216.6
+     - -50.1 ps (FF, before the routed repair)
+     - 0
+     - not run
+     - not read
+     - closing_run_1_2
 
 Open points
 -----------

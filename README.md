@@ -46,22 +46,33 @@ are in the next section.
   macro clock pins on their gate, with a clock slew of 59.3 ps, a skew of 64.7 ps and an
   insertion of 365.2 ps on global-routing parasitics (release 1.1: 59.4, 62.8 and 361.9 ps at the
   same stage, 51.4, 60.2 and 340.6 ps routed), no overflow, and a power estimate of 93.7 mW.
+- First closing run (record "First closing run of release 1.2"): `make signoff THREADS=12
+  SIGNOFF_ARGS="--record --release"` on a clean checkout of ead7508 with the locked limits beside
+  it built the frozen block to GDS in 208 minutes (release 1.1: 130), but the `signoff` command
+  refuses `--record` with `--release` ("CI and releases compare figures with the record; write it
+  in a run of your own"), so the sign-off did not run inside `make signoff`. The ECO's flow was
+  stopped by hand in its repair stage, after its synthesis, cone copy, placement and scan
+  stitching had run on the gated block.
+- `signoff run --record` by hand on that folder gave SIGNOFF FAIL for the frozen block: setup
+  -22.6 ps at SS (decoder result input to `unexpected_result_reg`), hold -3.7 ps at FF (a column
+  write-mask register to its macro pin) and one M4 spacing spot beside a VDD strap. Every other
+  check passed, and so did every own check: insertion 347.2 ps at SS, skew 64.4 ps, clock slew
+  54.9 / 52.2 / 53.1 ps at SS / TT / FF, 34 of 34 macro clock pins driven by their own gate.
+- Power in that sign-off is 93.15 mW against 171.79 mW for release 1.1 (-45.8%, goal at most
+  137.4 mW). The 34 macro clock pins now draw 24.08 mW against 102.99 mW, and every other group is
+  within 0.4 mW of release 1.1 (the record holds the table by group and kind).
 
 Still open for release 1.2:
 
-- No routed sign-off of the gated design exists yet, so every release 1.2 figure above is from
-  global routing, and the power is an estimate on release 1.1's activity. The closing run (`make
-  signoff` on a clean checkout, both configurations) and `make handoff` decide the release.
-- The insertion delay is the nearest target: 365.2 ps on global-routing parasitics, against
-  361.9 ps for release 1.1 there, which routed at 340.6 ps.
-- After global routing the worst core setup path is -10.0 ps in the flow's view
-  (`unexpected_result_reg`), where release 1.1 had +7.9 ps at that stage. The routed repair
-  follows it.
-- The trial went on into detailed routing, which converged like release 1.1's (1,892 violations
-  after the third pass, against 2,036) but was stopped in the fourth pass at the end of a working
-  session, so nothing of it was extracted.
-- The ECO has not been built on the gated frozen block.
-- No further power recovery is planned, because the estimate is 44 mW under the goal.
+- The setup miss comes from placement: the capture flop sits 31 um from the logic that drives it,
+  beside the counter that it feeds. A placement margin of 30 ps and raising early clock leaves to
+  15 ps under the median were tried through global routing, and neither mended it. The hold miss
+  at a macro pin survives routing because the routed repair changes neither registers nor macros.
+- The ECO has not been routed or signed off on the gated block.
+- A closing run now takes about seven hours at 12 threads, and a release needs a record written by
+  a run of the same commit before the run with `--release`.
+- runs/signoff.csv still holds release 1.1's figures, since the run that would have renewed it
+  did not sign off.
 
 ## Release 1.1
 
