@@ -62,6 +62,48 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock gates as $::env(MACRO_CLOCK_GATE_CELL) beside their pins: $placed_gates"
 
+# REGISTERS BESIDE THEIR INPUT LOGIC
+# Global placement can leave a register far from the logic that drives its D pin, next to the
+# loads of its output, when the D path meets with ideal clocks. After the tree such a path is
+# judged against the port reference, up to 40 ps later than an early register's clock, and the
+# long last net also raises the setup time. A register within REGISTER_PULL_SLACK_PS of setup at
+# its D pin, more than REGISTER_PULL_UM from its D driver and with REGISTER_PULL_Q_SLACK_PS to
+# spare at its output moves onto that driver, and detailed placement below puts it beside it.
+set pulled 0
+foreach pin [get_pins */D] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || $slack > $::env(REGISTER_PULL_SLACK_PS)} {
+    continue
+  }
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set output_slack INF
+  foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+    set output_slack [get_property $output slack_max]
+  }
+  if {$output_slack ne "INF" && $output_slack < $::env(REGISTER_PULL_Q_SLACK_PS)} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [$inst getLocation] x y
+  set distance [um [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+  if {$distance <= $::env(REGISTER_PULL_UM)} {
+    continue
+  }
+  $inst setLocation $driver_x $driver_y
+  puts [format "register %s: D slack %.1f ps, %.1f um from [[$driver getInst] getName], output slack %s ps" \
+    $name $slack $distance $output_slack]
+  incr pulled
+}
+puts "registers moved beside their input logic: $pulled"
+
 # DETAILED PLACEMENT
 # A pin channel is 33.6 um deep, more than the default 100 rows of vertical search, so a
 # crowded channel can only be emptied with a longer reach.
@@ -103,6 +145,7 @@ puts $report "max slew           [sta::max_slew_violation_count] violations"
 puts $report "max capacitance    [sta::max_capacitance_violation_count] violations"
 puts $report "cells              $cells (without taps)"
 puts $report "macro clock gates  $placed_gates"
+puts $report "registers moved    $pulled"
 puts $report [format "SLVT share         %.1f %%" [expr {100.0 * $slvt / $cells}]]
 puts $report [format "cell area          %.1f um2 (with taps)" $cell_area]
 puts $report [format "utilisation        %.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_um2}]]

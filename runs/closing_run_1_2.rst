@@ -233,6 +233,43 @@ at 5 threads, tried to mend it and both failed:
 
 Neither moves the flop, which is the cause, so neither is kept.
 
+A third trial moves it. Placement now has a step of its own (flow/place.tcl, REGISTERS BESIDE
+THEIR INPUT LOGIC) before detailed placement: a register whose D pin is within 30 ps of setup
+with ideal clocks, more than 10 um from its D driver and with at least 100 ps to spare at its
+output is placed onto that driver, and detailed placement puts it beside it. On this design it
+takes exactly the two registers of the failing paths:
+
+.. code-block:: text
+
+   register stale_result_reg: D slack 4.9 ps, 31.4 um from _72259_, output slack 694.853943 ps
+   register u_control.u_process_state.unexpected_result_reg: D slack 0.5 ps, 31.6 um from _72269_, output slack 689.690247 ps
+   registers moved beside their input logic: 2
+
+``make global-route THREADS=12`` in the trial folder, from placement on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - This run
+     - Registers moved
+   * - after the tree's setup session
+     - -16.9 ps (``unexpected_result_reg``)
+     - -12.5 ps (``stale_result_reg``)
+   * - after global routing, core paths
+     - -10.0 ps (``unexpected_result_reg``)
+     - +2.4 ps (``process_last_rv[44]_reg``)
+   * - after global routing, hold at SS / FF before the routed repair
+     - +12.8 / -50.3 ps
+     - +12.2 / -50.2 ps
+   * - clock pins over 55 ps on global-routing parasitics
+     - 14 of 10,066
+     - 21 of 10,066
+
+The step is kept. It has not been routed: the worst core paths are now the decoder result's
+paths into ``process_last_rv`` and ``process_received``, which lost about 4 ps in routing in this
+run, and the routed repair can only swap threshold voltages on them.
+
 Hold miss
 ---------
 
@@ -252,8 +289,8 @@ strap and net4701 (a BUFx2 driving the ``ra_words[16]`` flops of all four column
 What follows
 ------------
 
-- The setup miss needs the flop beside its cone: a placement step of our own, or a fix of the
-  port path, and a trial through routing.
+- The placement step that moves the two registers beside their logic is in the flow and met
+  setup at global routing (+2.4 ps); it needs a run through routing and sign-off.
 - The hold miss at the macro pins needs a margin at those pins that survives routing, or hold
   buffers in the routed repair.
 - A closing run takes about seven hours at this pace, and a release needs a run with

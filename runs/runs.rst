@@ -279,6 +279,16 @@ without the 4,643.8 um2 of macros.
      - not run
      - not read
      - closing_run_1_2
+   * - setup trial on the first closing run: registers moved beside their input logic at placement
+     - f31204c
+     - global routing
+     - -71.6 (flow view, AXI outputs), core +2.4
+     - -204.8
+     - -50.2 ps (FF, before the routed repair)
+     - 0
+     - not run
+     - not read
+     - closing_run_1_2
 
 Open points
 -----------

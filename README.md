@@ -64,10 +64,13 @@ are in the next section.
 
 Still open for release 1.2:
 
-- The setup miss comes from placement: the capture flop sits 31 um from the logic that drives it,
+- The setup miss comes from placement: the capture flop sat 31 um from the logic that drives it,
   beside the counter that it feeds. A placement margin of 30 ps and raising early clock leaves to
-  15 ps under the median were tried through global routing, and neither mended it. The hold miss
-  at a macro pin survives routing because the routed repair changes neither registers nor macros.
+  15 ps under the median did not mend it through global routing. Placement now moves such a
+  register beside its D driver (flow/place.tcl, two registers on this design), which took the
+  core paths from -10.0 to +2.4 ps at global routing; it has not been routed or signed off.
+- The hold miss at a macro pin survives routing because the routed repair changes neither
+  registers nor macros.
 - The ECO has not been routed or signed off on the gated block.
 - A closing run now takes about seven hours at 12 threads, and a release needs a record written by
   a run of the same commit before the run with `--release`.
