@@ -10,3 +10,10 @@ unset_case_analysis [get_ports scan_en]
 # registers as well.
 set_multicycle_path -setup 11 -from [get_ports scan_en]
 set_multicycle_path -hold -end 10 -from [get_ports scan_en]
+
+# Hold at the macro inputs is repaired to 65 ps (1.30 of the library's 50 ps), 10 ps past the
+# sign-off's 55 ps. Routing took at least 13.7 ps from a column write-mask path to its macro, whose
+# clock comes late through the macro's own gate, after repair had met the usual margin there.
+foreach macro {fakeregfile_128x64 fakeram7_64x28 fakeram7_64x21} {
+  set_timing_derate -early 1.30 -cell_check [get_lib_cells */$macro]
+}

@@ -29,10 +29,14 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The register files and SRAMs have a typical view only.
+# The register files and SRAMs have a typical view only, so their delays and their setup and
+# hold times get 10% each way. OpenSTA scales the checks only under -cell_check, where hold takes
+# the early factor and setup the late one.
 foreach macro {fakeregfile_128x64 fakeram7_64x28 fakeram7_64x21} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
 }
 
 # PORT ENVIRONMENT

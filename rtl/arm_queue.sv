@@ -23,7 +23,7 @@ module arm_queue
 
   // EVENTS
   output logic [2:0] level,
-  output logic refused_arm,
+  output logic [1:0] refused_arms,                 // arms refused in the previous cycle
   output logic lost_occasion
 );
 
@@ -64,7 +64,7 @@ module arm_queue
       read_pointer <= '0;
       count <= '0;
       command_queued <= 1'b0;
-      refused_arm <= 1'b0;
+      refused_arms <= '0;
       lost_occasion <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 2'(occasion_push) + 2'(command_push);
@@ -77,7 +77,7 @@ module arm_queue
       end else if (pop && head_from_axi) begin
         command_queued <= 1'b0;
       end
-      refused_arm <= occasion_refused || command_refused;
+      refused_arms <= 2'(occasion_refused) + 2'(command_refused);
       lost_occasion <= occasion_valid && !occasion_refused && !occasion_push;
     end
   end

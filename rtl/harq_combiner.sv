@@ -140,7 +140,7 @@ module harq_combiner
   logic [PROCESS_BITS-1:0] state_read_process;
   logic state_read_done;
   logic [31:0] state_read_data;
-  logic refused_arm;
+  logic [1:0] refused_arms;
   logic lost_occasion;
   logic unexpected_result;
   logic stale_result;
@@ -271,7 +271,7 @@ module harq_combiner
     .state_read_process    (state_read_process),
     .state_read_done       (state_read_done),
     .state_read_data       (state_read_data),
-    .refused_arm           (refused_arm),
+    .refused_arms          (refused_arms),
     .lost_occasion         (lost_occasion),
     .unexpected_result     (unexpected_result),
     .stale_result          (stale_result),
@@ -350,7 +350,7 @@ module harq_combiner
     .state_read_process(state_read_process),
     .state_read_done   (state_read_done),
     .state_read_data   (state_read_data),
-    .refused_arm       (refused_arm),
+    .refused_arms      (refused_arms),
     .lost_occasion     (lost_occasion),
     .unexpected_result (unexpected_result),
     .stale_result      (stale_result),

@@ -62,7 +62,7 @@ module process_control
   output logic [31:0] state_read_data,
 
   // EVENTS AND STATUS
-  output logic refused_arm,
+  output logic [1:0] refused_arms,
   output logic lost_occasion,
   output logic unexpected_result,
   output logic stale_result,
@@ -92,7 +92,7 @@ module process_control
     .head_from_axi   (head_from_axi),
     .pop             (arm_grant),
     .level           (arm_queue_level),
-    .refused_arm     (refused_arm),
+    .refused_arms    (refused_arms),
     .lost_occasion   (lost_occasion)
   );
 

@@ -46,7 +46,7 @@ module register_file
   input  logic [31:0] state_read_data,
 
   // EVENTS AND STATUS
-  input  logic refused_arm,
+  input  logic [1:0] refused_arms,
   input  logic lost_occasion,
   input  logic unexpected_result,
   input  logic stale_result,
@@ -69,7 +69,7 @@ module register_file
   localparam int COUNTERS = 6;
 
   logic [COUNTERS-1:0] counter_hit;
-  logic [COUNTERS-1:0] counter_event;
+  logic [COUNTERS-1:0][1:0] counter_events;
   logic [COUNTERS-1:0] counter_clear;
   logic [COUNTERS-1:0][15:0] counter_value;
   logic is_config;
@@ -279,7 +279,9 @@ module register_file
   end
 
   // COUNTERS
-  assign counter_event = {lost_occasion, stale_result, unexpected_result, offset_error, dropped_beat, refused_arm};
+  // Only the refused-arm counter has two sources that can meet, an occasion and a command.
+  assign counter_events = {{1'b0, lost_occasion}, {1'b0, stale_result}, {1'b0, unexpected_result},
+    {1'b0, offset_error}, {1'b0, dropped_beat}, refused_arms};
   assign counter_clear = (answer_now && request_write && !request_error) ? counter_hit : '0;
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
@@ -287,7 +289,7 @@ module register_file
       .clk        (clk),
       .reset      (reset),
       .scan_en    (scan_en),
-      .event_pulse(counter_event[index]),
+      .events     (counter_events[index]),
       .clear      (counter_clear[index]),
       .count      (counter_value[index])
     );

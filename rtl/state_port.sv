@@ -60,6 +60,7 @@ module state_port
   logic writeback_read;
   logic writeback_write;
   logic other_request;
+  logic urgent_request;                            // may take the cycle after a context read
   logic ingest_grant;
   logic other_grant;
   logic status_grant;
@@ -71,11 +72,13 @@ module state_port
   state_entry_t writeback_entry;
 
   // REQUESTS OTHER THAN INGEST
-  // These come from flip-flops and are ordered ahead of the late context request.
+  // These come from flip-flops and are ordered ahead of the late context request. A write-back
+  // never makes ingest yield, so it takes only cycles that no other request wants.
   assign status_request = state_read_valid && !status_pending;
   assign writeback_read = writeback_state == WB_READ;
   assign writeback_write = writeback_state == WB_WRITE;
-  assign other_request = arm_request || drain_read_request || status_request || writeback_read || writeback_write;
+  assign urgent_request = arm_request || drain_read_request || status_request;
+  assign other_request = urgent_request || writeback_read || writeback_write;
 
   always_comb begin
     other_address = writeback_process;
@@ -93,7 +96,7 @@ module state_port
   end
 
   // GRANT
-  assign ingest_grant = ctx_request && !(ingest_previous && other_request);
+  assign ingest_grant = ctx_request && !(ingest_previous && urgent_request);
   assign other_grant = other_request && !ingest_grant;
   assign arm_grant = other_grant && arm_request;
   assign drain_read_grant = other_grant && !arm_request && drain_read_request;
@@ -247,7 +250,8 @@ module state_port
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(ingest_grant && other_grant));
-      assert (!(ingest_previous && ingest_grant && other_request));
+      assert (!(ingest_previous && ingest_grant && urgent_request));
+      assert (!(ctx_request && (writeback_read_grant || writeback_write_grant)));
     end
   end
 
