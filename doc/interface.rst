@@ -127,7 +127,8 @@ Ingest port (west edge)
      - HARQ process.
    * - ``in_rv``
      - 2
-     - Redundancy version, kept as the process's last RV.
+     - Redundancy version. The ``in_rv`` of the repetition's ``in_last`` beat is kept as the
+       process's last RV.
    * - ``in_offset``
      - ``OFFSET_W``
      - Circular-buffer position of ``in_llr[5:0]``, below ``32 * W``.
@@ -144,11 +145,12 @@ Ingest port (west edge)
 
 While ``in_valid`` is 1 and ``in_ready`` is 0 the beat must be held, ``in_rsvd`` included. The port
 takes one beat per cycle. ``in_ready`` falls for one cycle only when two ``in_first`` beats come in a
-row (each needs a process context read) and another request waits for the state SRAM. With
-repetitions of two beats or more it stays high.
+row (each needs a process context read) and an arm, a drain start or a PROC_STATE read waits for
+the state SRAM. With repetitions of two beats or more it stays high.
 
-Beats of one repetition are sent in order and back to back, from ``in_first`` to ``in_last``, with no
-beat of another repetition between them, and each advances the offset by 32 modulo ``32 * W``. A repetition may be longer than the region and wrap onto words it
+Beats of one repetition are sent in order, from ``in_first`` to ``in_last``, with no beat of another
+repetition between them, and each advances the offset by 32 modulo ``32 * W``. Idle cycles may come
+between the beats of a repetition. A repetition may be longer than the region and wrap onto words it
 has already written. A one-beat repetition has both ``in_first`` and ``in_last``.
 
 Placement of a beat
@@ -254,10 +256,10 @@ Drain port (east edge)
      - Word ``W - 1`` of the region.
 
 While ``dr_valid`` is 1 and ``dr_ready`` is 0 every drain output holds its value. A drain sends
-words 0 to ``W - 1`` of the region in order, one drain at a time. When several processes are ready
-to drain, the order among them is free. Each lane is
-``sat31(round(acc / 2^DRAIN_SHIFT))``, rounded half away from zero and limited to -31 to +31. A word
-that no beat has written since the arm is sent as zeros.
+words 0 to ``W - 1`` of the region in order, one drain at a time. Pending drains start in
+round-robin order of process number, after the process that drained last, which is taken as
+process 0 after reset. Each lane is ``sat31(round(acc / 2^DRAIN_SHIFT))``, rounded half away from
+zero and limited to -31 to +31. A word that no beat has written since the arm is sent as zeros.
 
 A drain reads the SRAM banks that accumulation leaves free in the same cycle, so it waits while
 beats use its bank. Its words see every beat combined before the drain started. While an early drain
@@ -410,7 +412,8 @@ a read of a write-only register and any unmapped address give SLVERR and have no
    * - 0x008
      - STATUS
      - RO
-     - [2:0] arms waiting in the arm queue, [8] a drain is running, [9] drain output FIFO not empty
+     - [2:0] arms waiting in the arm queue, [8] a drain's words are still being read from the banks,
+       [9] drain output FIFO not empty
    * - 0x010
      - REFUSED_ARMS
      - RC
@@ -451,11 +454,11 @@ a read of a write-only register and any unmapped address give SLVERR and have no
        [26:20] length minus one, [31:28] expected minus one
 
 Counters (RC) saturate at 0xFFFF, and a write of any value clears them. A read does not clear
-them. A write to PROC_CMD answers
-after the arm or release has taken effect, with SLVERR if the arm was refused. OCC_MAP and
-PROC_STATE read zero in every field but valid and status while the entry is invalid or the process
-is FREE. The occasion-map valid bits are cleared by ``rst_n``; the other fields are in SRAM and
-keep any value.
+them. Every write has taken effect when its response is sent, a PROC_CMD arm or release included,
+and a refused arm is answered with SLVERR. OCC_MAP reads zero in every field but valid while the
+entry is invalid, and PROC_STATE reads zero in every field but the status code and the stale flag
+while the process is FREE. The occasion-map valid bits are cleared by ``rst_n``; the other fields
+are in SRAM and keep any value.
 
 Requests that meet
 ------------------
@@ -487,3 +490,6 @@ Requests that meet
      - Drain words wait in the output FIFO; the drain engine pauses. Accumulation is not affected.
    * - Early drain against a later repetition of the same process
      - Order free per word.
+   * - ``DRAIN_SHIFT`` write during a drain
+     - The drain's words switch from the old to the new shift once, at any word. Drains that start
+       after the response use the new shift.

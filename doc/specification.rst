@@ -368,7 +368,8 @@ State macro port
      - Priority
    * - Ingest context read
      - one read a repetition (first beat, change of process, stale context)
-     - first, unless it was served in the previous cycle and another request waits
+     - first, unless it was served in the previous cycle and an arm, drain start or
+       ``PROC_STATE`` read waits
    * - Arm or release
      - one write, the effect cycle
      - second
@@ -379,21 +380,22 @@ State macro port
      - one read
      - fourth
    * - Write-back
-     - one read, then one write in a later free cycle
+     - one read, then one write, each in a cycle that no other request takes
      - last
 
 A repetition of two beats or more sent back to back needs the port in its first cycle only, never
-in two cycles running, so the rule that hands the port to a waiting request after an ingest read
-never holds a beat, and ``in_ready`` stays high. Such traffic leaves at least every second cycle
-to the other requests, and a waiting arm gets the port within two cycles. A run of one-beat
-repetitions, or of beats that alternate between processes, needs a read in every cycle. The port
-then yields one cycle to a waiting request, and ``in_ready`` falls for that cycle.
+in two cycles running, so the rule that hands the port to a waiting arm, drain start or
+``PROC_STATE`` read after an ingest read never holds a beat, and ``in_ready`` stays high. Such
+traffic leaves at least every second cycle to the other requests, and a waiting arm gets the port
+within two cycles. A run of one-beat repetitions, or of beats that alternate between processes,
+needs a read in every cycle. The port then yields one cycle to a waiting arm, drain start or
+``PROC_STATE`` read, and ``in_ready`` falls for that cycle.
 
 The write-back reads the entry first because the single-port macro has no bit mask, and it is
 abandoned if an arm or release of the same process takes effect in between. Under sustained short
-repetitions the write-backs fall behind and catch up in idle cycles. Nothing reads the dynamic
-fields from the macro to make a decision, since the front takes only base, length and expected
-count from it and ``PROC_STATE`` reads take the dynamic fields from the flops.
+repetitions the write-backs fall behind and catch up in cycles that no other request takes. Nothing
+reads the dynamic fields from the macro to make a decision, since the front takes only base, length
+and expected count from it and ``PROC_STATE`` reads take the dynamic fields from the flops.
 
 Clocks
 ------
@@ -504,7 +506,7 @@ Modes, scan and clock gating
 
 Full scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), balanced and ordered by placement.
 The four reset synchroniser flops and the divider flop are the only flops outside the chains, which
-leaves 7,892 flops, or 493 to 494 a chain, shifted in about 4.9 us at 100 MHz. The SRAM macros are
+leaves 7,893 flops, or 493 to 494 a chain, shifted in about 4.9 us at 100 MHz. The SRAM macros are
 not scanned.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, one for each register group that shares
@@ -662,15 +664,15 @@ fields that each column registers.
      - 1,705
    * - Output FIFO (8 words of 200 bits), tag delay and port register
      - 1,848
-   * - Process control (process flops 1,026, arm queue 114, occasion valid bits 74, drain engine 38,
+   * - Process control (process flops 1,026, arm queue 115, occasion valid bits 74, drain engine 38,
        state port 30)
-     - 1,282
+     - 1,283
    * - Register file with counters, AXI slave
      - 265
    * - Reset synchronisers and divider, not scanned
      - 5
    * - Total
-     - 7,897
+     - 7,898
 
 At 0.36 um2 a scan flop, the flops take about 2,840 um2, in line with the 7,300 um2 estimated for
 all cells before synthesis.
