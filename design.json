@@ -73,8 +73,8 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=cancel",
-      "+test=stalls",
-      "+test=arms",
+      "+test=stalls,ingest_rate",
+      "+test=arms,refusals",
       "+test=drain",
       "+test=scaling",
       "+test=axi",

@@ -74,8 +74,8 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=cancel",
-      "+test=stalls",
-      "+test=arms",
+      "+test=stalls,ingest_rate",
+      "+test=arms,refusals",
       "+test=drain",
       "+test=scaling,weight_values,weight_bypass,weight_wrap,weight_saturation,weight_symmetry",
       "+test=axi",

@@ -98,15 +98,6 @@ diff -ruN a/tb/harq_tb_pkg.sv b/tb/harq_tb_pkg.sv
 diff -ruN a/tb/harq_tb_tests.sv b/tb/harq_tb_tests.sv
 --- a/tb/harq_tb_tests.sv
 +++ b/tb/harq_tb_tests.sv
-@@ -18,7 +18,7 @@
-     endtask
- 
-     task start_run(longint budget);
--      cycle_budget = budget;
-+      cycle_budget = vif.cycle + budget;
-       vif.rst_n = 1'b0;
-       vif.axi_rst_n = 1'b0;
-       cycles(16);
 @@ -167,10 +167,12 @@
        return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
      endfunction
@@ -187,8 +178,30 @@ diff -ruN a/tb/harq_tb_tests.sv b/tb/harq_tb_tests.sv
                target++;
              end
              wait_accepted(target);
-@@ -1715,8 +1718,251 @@
+@@ -1729,10 +1732,10 @@
+       result_policy = RESULTS_PASS;
+       for (int process = 0; process < processes; process++) arm(process, 2 * process, 2, expected);
+ 
+-      // one-beat repetitions in turn
++      // one-beat repetitions in turn, unweighted
+       for (int i = 0; i < processes * (expected - 2); i++) begin
+         int process = i % processes;
+-        queue_beat(process, i % 4, $urandom_range(32 * region_words(process) - 1), 1, 1, random_llr());
++        queue_beat(process, i % 4, $urandom_range(32 * region_words(process) - 1), 1, 1, random_llr(), 0, 0, 0);
        end
+       while (!vif.in_valid) cycles(1);
+       cycles(8);
+@@ -1751,7 +1754,7 @@
+       // final drains of every process
+       for (int i = 0; i < 2 * processes; i++) begin
+         int process = i % processes;
+-        queue_beat(process, 3, $urandom_range(32 * region_words(process) - 1), 1, 1, random_llr());
++        queue_beat(process, 3, $urandom_range(32 * region_words(process) - 1), 1, 1, random_llr(), 0, 0, 0);
+       end
+       settle();
+       check_processes(0, processes - 1);
+@@ -1823,6 +1826,218 @@
+       check_counters();
      endtask
  
 +    // REPETITION WEIGHTS
@@ -404,71 +417,17 @@ diff -ruN a/tb/harq_tb_tests.sv b/tb/harq_tb_tests.sv
 +    endtask
 +
      // RUN
-+    task run_test(string name);
-+      longint start_cycle = vif.cycle;
-+      longint start_beats = beats_accepted;
-+      int start_drains = model.drains_seen;
-+      int start_words = model.words_checked;
-+      case (name)
-+        "workload": test_workload();
-+        "reset_core": test_reset_core();
-+        "reset_axi": test_reset_axi();
-+        "reset_both": test_reset_both();
-+        "cancel": test_cancel();
-+        "stalls": test_stalls();
-+        "arms": test_arms();
-+        "drain": test_drain();
-+        "scaling": test_scaling();
-+        "axi": test_axi();
-+        "vectors": test_vectors();
-+        "random": test_random();
+     task run_test(string name);
+       longint start_cycle = vif.cycle;
+@@ -1844,6 +2059,11 @@
+         "random": test_random();
+         "ingest_rate": test_ingest_rate();
+         "refusals": test_refusals();
 +        "weight_values": test_weight_values();
 +        "weight_bypass": test_weight_bypass();
 +        "weight_wrap": test_weight_wrap();
 +        "weight_saturation": test_weight_saturation();
 +        "weight_symmetry": test_weight_symmetry();
-+        default: fail($sformatf("unknown test '%s'", name));
-+      endcase
-+      $display("%s: %0d cycles, %0d beats, %0d drains, %0d drain words checked", name, vif.cycle - start_cycle,
-+               beats_accepted - start_beats, model.drains_seen - start_drains, model.words_checked - start_words);
-+    endtask
-+
-     task run(real period_ns);
-+      string names [$];
-+      int start = 0;
-       drive_delay = period_ns / 5.0;
-       void'($value$plusargs("test=%s", test_name));
-       void'($value$plusargs("seed=%d", seed));
-@@ -1734,23 +1980,15 @@
-         write_engine();
-         read_engine();
-       join_none
--      case (test_name)
--        "workload": test_workload();
--        "reset_core": test_reset_core();
--        "reset_axi": test_reset_axi();
--        "reset_both": test_reset_both();
--        "cancel": test_cancel();
--        "stalls": test_stalls();
--        "arms": test_arms();
--        "drain": test_drain();
--        "scaling": test_scaling();
--        "axi": test_axi();
--        "vectors": test_vectors();
--        "random": test_random();
--        default: fail($sformatf("unknown test '%s'", test_name));
--      endcase
--      $display("%s: %0d cycles, %0d beats, %0d drains, %0d drain words checked", test_name, vif.cycle,
--               beats_accepted, model.drains_seen, model.words_checked);
-+
-+      // A run may name several tests, separated by commas, to stay within twelve runs. Each test
-+      // starts from its own reset.
-+      for (int i = 0; i <= test_name.len(); i++)
-+        if (i == test_name.len() || test_name[i] == ",") begin
-+          names.push_back(test_name.substr(start, i - 1));
-+          start = i + 1;
-+        end
-+      foreach (names[i]) run_test(names[i]);
-       if (errors == 0) run_complete = 1;
-       $finish;
-     endtask
+         default: fail($sformatf("unknown test '%s'", name));
+       endcase
+       $display("%s: %0d cycles, %0d beats, %0d drains, %0d drain words checked", name, vif.cycle - start_cycle,

@@ -18,7 +18,7 @@ package harq_tb_tests_pkg;
     endtask
 
     task start_run(longint budget);
-      cycle_budget = budget;
+      cycle_budget = vif.cycle + budget;
       vif.rst_n = 1'b0;
       vif.axi_rst_n = 1'b0;
       cycles(16);
@@ -1715,8 +1715,144 @@ package harq_tb_tests_pkg;
       end
     endtask
 
+    // INGEST RATE
+    // Every beat is a whole repetition, so each one reads its context and leaves a write-back due.
+    // The write-backs have to wait for idle cycles and must not cost a beat.
+    task test_ingest_rate();
+      int processes = 32;
+      int expected = 16;
+      longint window = 400;
+      longint start_beats;
+      longint start_stalls;
+      longint accepted;
+      start_run(8000);
+      result_policy = RESULTS_PASS;
+      for (int process = 0; process < processes; process++) arm(process, 2 * process, 2, expected);
+
+      // one-beat repetitions in turn
+      for (int i = 0; i < processes * (expected - 2); i++) begin
+        int process = i % processes;
+        queue_beat(process, i % 4, $urandom_range(32 * region_words(process) - 1), 1, 1, random_llr());
+      end
+      while (!vif.in_valid) cycles(1);
+      cycles(8);
+      start_beats = beats_accepted;
+      start_stalls = ingest_stalls;
+      cycles(int'(window));
+      accepted = beats_accepted - start_beats;
+      $display("ingest_rate: %0d beats in %0d cycles, %0d cycles with in_ready low", accepted, window,
+               ingest_stalls - start_stalls);
+      if (accepted != window || ingest_stalls != start_stalls)
+        fail($sformatf("one-beat repetitions: %0d beats in %0d cycles", accepted, window));
+      wait_ingest_idle();
+      cycles(20);
+      check_processes(0, processes - 1);
+
+      // final drains of every process
+      for (int i = 0; i < 2 * processes; i++) begin
+        int process = i % processes;
+        queue_beat(process, 3, $urandom_range(32 * region_words(process) - 1), 1, 1, random_llr());
+      end
+      settle();
+      check_processes(0, processes - 1);
+      check_counters();
+    endtask
+
+    // REFUSALS THAT MEET
+    longint address_edge;
+    longint occasion_edge;
+
+    task watch_address();
+      address_edge = -1;
+      while (address_edge < 0) begin
+        @(posedge vif.axi_clock);
+        if (vif.axi_awvalid && vif.axi_awready) address_edge = vif.cycle;
+      end
+    endtask
+
+    // The occasion is placed by its offset from the clk edge that takes the command's address. A
+    // first pass without the occasion measures how far that edge lies after the command is queued.
+    task refusal_pass(int offset, bit with_occasion, inout int latency);
+      bit completed;
+      longint queued;
+      logic [31:0] data;
+      write_register(REFUSED_ARMS, 32'h0);
+      cycles(4);
+      @(posedge vif.axi_clock);
+      #(drive_delay);
+      queued = vif.cycle + 8;
+      occasion_edge = -1;
+      fork
+        watch_address();
+        begin
+          cycles(8);
+          proc_command(9, 0, 120, 9, 1, completed);
+          if (!completed) fail("refused arm of process 9 did not complete");
+        end
+        if (with_occasion) begin
+          while (vif.cycle < queued + latency + offset) cycles(1);
+          occasion_edge = vif.cycle;
+          vif.occ_index = 6'd7;
+          vif.occ_valid = 1'b1;
+          cycles(1);
+          vif.occ_valid = 1'b0;
+        end
+      join
+      if (!with_occasion) latency = int'(address_edge - queued);
+      else if (occasion_edge - address_edge != offset)
+        fail($sformatf("occasion came %0d cycles from the address edge, meant %0d", occasion_edge - address_edge,
+                       offset));
+      cycles(30);
+      read_register(REFUSED_ARMS, data);
+      if (with_occasion) $display("refusals: occasion at %0d cycles, REFUSED_ARMS %0d", offset, data);
+      else $display("refusals: command alone, REFUSED_ARMS %0d", data);
+      if (data != 32'(model.refused_count))
+        fail($sformatf("REFUSED_ARMS is %0d with the occasion at %0d cycles, expected %0d", data, offset,
+                       model.refused_count));
+    endtask
+
+    task test_refusals();
+      int latency = 0;
+      start_run(10000);
+      result_policy = RESULTS_PASS;
+      write_map(7, 1, 5, 100, 29);
+      refusal_pass(0, 0, latency);
+      for (int offset = -6; offset <= 22; offset++) refusal_pass(offset, 1, latency);
+      check_process(5);
+      check_process(9);
+      check_counters();
+    endtask
+
     // RUN
+    task run_test(string name);
+      longint start_cycle = vif.cycle;
+      longint start_beats = beats_accepted;
+      int start_drains = model.drains_seen;
+      int start_words = model.words_checked;
+      case (name)
+        "workload": test_workload();
+        "reset_core": test_reset_core();
+        "reset_axi": test_reset_axi();
+        "reset_both": test_reset_both();
+        "cancel": test_cancel();
+        "stalls": test_stalls();
+        "arms": test_arms();
+        "drain": test_drain();
+        "scaling": test_scaling();
+        "axi": test_axi();
+        "vectors": test_vectors();
+        "random": test_random();
+        "ingest_rate": test_ingest_rate();
+        "refusals": test_refusals();
+        default: fail($sformatf("unknown test '%s'", name));
+      endcase
+      $display("%s: %0d cycles, %0d beats, %0d drains, %0d drain words checked", name, vif.cycle - start_cycle,
+               beats_accepted - start_beats, model.drains_seen - start_drains, model.words_checked - start_words);
+    endtask
+
     task run(real period_ns);
+      string names [$];
+      int start = 0;
       drive_delay = period_ns / 5.0;
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
@@ -1734,23 +1870,15 @@ package harq_tb_tests_pkg;
         write_engine();
         read_engine();
       join_none
-      case (test_name)
-        "workload": test_workload();
-        "reset_core": test_reset_core();
-        "reset_axi": test_reset_axi();
-        "reset_both": test_reset_both();
-        "cancel": test_cancel();
-        "stalls": test_stalls();
-        "arms": test_arms();
-        "drain": test_drain();
-        "scaling": test_scaling();
-        "axi": test_axi();
-        "vectors": test_vectors();
-        "random": test_random();
-        default: fail($sformatf("unknown test '%s'", test_name));
-      endcase
-      $display("%s: %0d cycles, %0d beats, %0d drains, %0d drain words checked", test_name, vif.cycle,
-               beats_accepted, model.drains_seen, model.words_checked);
+
+      // A run may name several tests, separated by commas, to stay within twelve runs. Each test
+      // starts from its own reset.
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (names[i]) run_test(names[i]);
       if (errors == 0) run_complete = 1;
       $finish;
     endtask
