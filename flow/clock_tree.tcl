@@ -314,12 +314,26 @@ proc bypass_late_loads {} {
     set name [$inst getName]
     set step [expr {[latest_arrival $name/Y] - [latest_arrival $name/A]}]
     set input_net [[$inst findITerm A] getNet]
+    set input_has_registers 0
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isInputSignal] && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+        set input_has_registers 1
+      }
+    }
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set load [$iterm getInst]
       if {[string match *DF* [[$load getMaster] getName]]} {
+        # A register turns an inner net into a leaf net, which the global router keeps on the
+        # signal layers, so it joins one only to come back under the insertion limit. In the
+        # mended design's first run seven bank enable registers at 341 ps joined an inner net
+        # whose leaf buffers lay up to 55 um away, and that net went to M2 and M3 at 105 ps.
+        set arrival [latest_arrival [$load getName]/CLK]
+        if {!$input_has_registers && $arrival ne "" && $arrival <= $::env(CLOCK_INSERTION_LIMIT_PS) * 1e-12} {
+          continue
+        }
         set below [list [$load getName]/CLK]
       } else {
         set below {}
