@@ -138,6 +138,61 @@ insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
   -load_pins [get_pins [[$tree_root_pin getInst] getName]/A] -location $middle \
   -buffer_name clkbuf_trunk -net_name clknet_trunk
 
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# REGISTERS ON BUFFER NETS
+# The global router keeps a clock net on M4 and above only while it drives no register. The tree
+# builder can hang a register on a net of buffers, which then goes to the signal layers: in the
+# mended design's first run column_bus[221]_reg sat on clknet_2_3__leaf_clk_regs, whose leaf
+# buffers lay 86 um apart along the north row, and that net went to M2 and M3 at 105 ps. Such a
+# register moves to the nearest buffer on its net. The early registers that the tree keeps on
+# purpose stay.
+set moved_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" ||
+      [regexp {^clkbuf_(port|trunk)} [[[$net getFirstOutput] getInst] getName]]} {
+    continue
+  }
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend buffers [$iterm getInst]
+    } elseif {[string match *DF* [$master getName]] && [$iterm getInst] ne [$divider_clock getInst] &&
+              [lsearch -exact $::env(CLOCK_KEEP_EARLY) [[$iterm getInst] getName]] < 0} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $buffers]} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [pin_location $iterm] x y
+    set nearest ""
+    foreach buffer $buffers {
+      lassign [pin_location [$buffer findITerm A]] buffer_x buffer_y
+      set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $buffer
+        set nearest_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr moved_registers
+    puts [format "register on a buffer net: %s of %s to %s, %.1f um away" [[$iterm getInst] getName] \
+      [$net getName] [$nearest getName] $nearest_distance]
+  }
+}
+puts "registers moved off buffer nets: $moved_registers"
+
 # ARRIVALS
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -175,11 +230,6 @@ proc delay_to {load_pins target location} {
     incr added
   }
   return $added
-}
-
-proc pin_location {iterm} {
-  set box [$iterm getBBox]
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 set register_arrivals {}
@@ -325,15 +375,8 @@ proc bypass_late_loads {} {
         continue
       }
       set load [$iterm getInst]
-      if {[string match *DF* [[$load getMaster] getName]]} {
-        # A register turns an inner net into a leaf net, which the global router keeps on the
-        # signal layers, so it joins one only to come back under the insertion limit. In the
-        # mended design's first run seven bank enable registers at 341 ps joined an inner net
-        # whose leaf buffers lay up to 55 um away, and that net went to M2 and M3 at 105 ps.
-        set arrival [latest_arrival [$load getName]/CLK]
-        if {!$input_has_registers && $arrival ne "" && $arrival <= $::env(CLOCK_INSERTION_LIMIT_PS) * 1e-12} {
-          continue
-        }
+      set register [string match *DF* [[$load getMaster] getName]]
+      if {$register} {
         set below [list [$load getName]/CLK]
       } else {
         set below {}
@@ -348,6 +391,15 @@ proc bypass_late_loads {} {
       }
       set late [late_only $below $step]
       if {![llength $late]} {
+        continue
+      }
+      # A register turns an inner net into a leaf net, which the global router keeps on the
+      # signal layers, so it joins one only to come back under the insertion limit. In the
+      # mended design's first run seven bank enable registers at 341 ps joined an inner net
+      # whose leaf buffers lay up to 55 um away, and that net went to M2 and M3 at 105 ps.
+      if {$register && !$input_has_registers && [lindex $late 1] <= $::env(CLOCK_INSERTION_LIMIT_PS) * 1e-12} {
+        puts [format "late load: %s of %s kept, since its input drives no register (%.1f ps)" [$load getName] \
+          $name [expr {[lindex $late 1] * 1e12}]]
         continue
       }
       $iterm disconnect
