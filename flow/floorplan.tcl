@@ -17,39 +17,18 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AND DIE
-# The outline that chip integration sees is the die, so the die takes the aspect ratio. Sizes
-# snap to the placement grid (0.054 by 0.27 um), and the margin of 2.16 um keeps the core origin
-# on that grid and on every routing track. Among the even row counts whose die is exactly on
-# the ratio, the one nearest the target utilisation is taken.
+# The outline was fixed at RTL freeze and stays, whatever the cells measure now. The outline that
+# chip integration sees is the die, so the die holds the aspect ratio. Sizes snap to the placement
+# grid (0.054 by 0.27 um), and the margin of 2.16 um keeps the core origin on that grid and on every
+# routing track.
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite asap7sc7p5t] ne "NULL"} {
     set site [$lib findSite asap7sc7p5t]
   }
 }
-set site_width [um [$site getWidth]]
-set row_height [um [$site getHeight]]
-set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(DIE_ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
-set estimate [expr {sqrt(($cell_area + $macro_area) / $target / $aspect) / $row_height}]
-set best_error ""
-for {set rows [expr {2 * int($estimate / 2) - 40}]} {$rows <= $estimate + 40} {incr rows 2} {
-  set die_height [expr {$rows * $row_height + 2 * $margin}]
-  set sites [expr {($aspect * $die_height - 2 * $margin) / $site_width}]
-  if {abs($sites - round($sites)) > 1e-6} {
-    continue
-  }
-  set utilisation [expr {($cell_area + $macro_area) / ($rows * $row_height * round($sites) * $site_width)}]
-  set error [expr {abs($utilisation - $target)}]
-  if {$best_error eq "" || $error < $best_error} {
-    set best_error $error
-    set core_height [expr {$rows * $row_height}]
-    set core_width [expr {round($sites) * $site_width}]
-  }
-}
-if {$best_error eq ""} {
-  error "no row count gives a die of ratio $aspect on the placement grid"
-}
+set core_width [expr {$::env(CORE_SITES) * [um [$site getWidth]]}]
+set core_height [expr {$::env(CORE_ROWS) * [um [$site getHeight]]}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
