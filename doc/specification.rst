@@ -730,7 +730,9 @@ channel and half a macro height to the middle band, and the selects come from re
 At the macro inputs the typical view gives 50 ps setup and 50 ps hold (55 ps each with the derate,
 estimates). The hold side is the harder one. The RD and WR registers sit a few microns from the macro
 pins, and 55 ps plus 8 ps hold uncertainty is more than a flop and a short wire give at the fast
-corner, so each input gets two to five delay cells in the channel.
+corner, so each input gets two to five delay cells in the channel. The flow repairs these inputs to
+a 65 ps hold time, 10 ps past the sign-off's, because the macro clock comes through the macro's own
+gate and routing has taken more than 10 ps from such a path after repair had met it.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -289,13 +289,39 @@ without the 4,643.8 um2 of macros.
      - not run
      - not read
      - closing_run_1_2
+   * - mended design, first run (clock net on the signal layers), stopped in detailed routing
+     - fb11138
+     - global routing
+     - -77.1 (flow view, AXI outputs), core +11.2
+     - -221.5
+     - +11.4 ps (SS, flow view)
+     - 0
+     - not run
+     - not read
+     - mended_layout
+   * - mended design, registers kept off buffer nets in the clock tree
+     - 67d6e18
+     - signed off, FAIL on the die-area goal only
+     - +6.2
+     - 0.0
+     - +4.5 ps (FF, shift)
+     - 0
+     - 0
+     - 7,929.4
+     - mended_layout
 
 Open points
 -----------
 
 - By the synthesis count alone, five banks (49,762 cells) lie nearer the specification's 50,000 than
   four (48,576). We build four, for the reasons in the bank count record.
-- The mutant check leaves one survivor, mutant 102 (the early-count compare of process 20 with
-  ``EARLY_COUNT`` at 0). It would act only at a received count of 31, and no input that the interface
-  allows takes a count above 15. Mutant 13 (the drain arbiter's reset value) is now caught by the
-  drain run, which checks the first drain after reset against the round-robin order.
+- The mutant check leaves three survivors on the mended RTL. Mutant 102 (the early-count compare of
+  process 20 with ``EARLY_COUNT`` at 0) would act only at a received count of 31, and no input that
+  the interface allows takes a count above 15. Mutant 15 forces an event counter's clock gate open,
+  and mutant 90 holds one process's write-back flag set. Both change only power or the state
+  SRAM's activity, since a counter now adds its events, zero included, at every edge it sees, and
+  a write-back now takes only cycles that no other request wants (record "Layout of the mended
+  design"). Mutant 13 (the drain arbiter's reset value) is caught by the drain run, which checks
+  the first drain after reset against the round-robin order.
+- Line coverage is 99.73% and branch coverage 98.90%: the event counters' saturation for two
+  events at 0xFFFE is not reached by any run.

@@ -11,8 +11,9 @@ core clock.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the frozen block's final database from the release run of release 1.1 (record
-"Release run 1.1" in runs/), drawn by scripts/layout_picture.py (`make picture`). Standard cells are coloured by the
+The picture is the frozen block's final database from the layout run of 67d6e18 (record "Layout
+of the mended design" in runs/), whose die is larger than the frozen outline, drawn by
+scripts/layout_picture.py (`make picture`). Standard cells are coloured by the
 top-level unit in their instance name: ingest front (u_front) orange, lane columns 0 to 3
 (g_column[0] to g_column[3]) dark blue, light blue, teal and violet, process control (u_control)
 green, output FIFO (u_output_fifo) yellow, registers and AXI slave (u_registers, u_axi_slave) brown.
@@ -22,60 +23,66 @@ clock buffers and gates than from leaf buffers to registers), and the pins black
 die edge: ingest on the west, drain and decoder result on the east, AXI, occasion and test on the
 south. Signal wires, power straps, fillers and taps are left out.
 
-## Release 1.2, in progress
+## State of main
 
-Release 1.2 is to be the same block at every target of release 1.1 at a power at least 20% lower:
-at most 137.4 mW for the frozen block and 138.5 mW for the ECO on the same workload run, added as
-goals on `power_mw` to both sign-off configurations. It has not been released: the head of main
-holds its RTL and flow, and release 1.1 stays buildable from its commit, bc099e1, whose figures
-are in the next section.
+The head of main is not a release. Release 1.1 (bc099e1) is the last release and stays buildable
+from its commit; its figures are in the next section. Main holds release 1.1's block with two
+later changes:
 
-- Power breakdown of release 1.1 (record "Power breakdown of release 1.1", scripts/power_breakdown.py
-  on the release run's sign-off folder, equal to the sign-off's 171.79 mW): the 34 macro clock
-  pins draw 102.99 mW, 60% of the figure, at 1.345 pJ an edge on the free-running clock. The
-  macro estimate of the specification adds a fixed 41.20 mW. The clock network draws 9.29 mW,
-  the registers 7.90 mW, hold and port buffers 1.17 mW and all other logic 6.40 mW.
-- RTL change after freeze, for that reason (f31204c): each macro clock pin has its own clock gate
-  in its wrapper, enabled by the access enable that the macro samples at that edge (specification
-  section "Storage", design review rows 29 and 30). The testbench, unchanged, passes on the
-  RTL, with mutants (100% and 95%, survivor 102 only) and coverage (100% lines, 99.26% branches)
-  as in release 1.1 (`make functional` on f31204c).
-- Clock tree for the gates (8e37248): ICGx8DC_ASAP7_75t_SL gates placed beside their pins, kept
-  out of the tree's gate swap, with their clock inputs on the macro branches. The trial through
-  global routing (record "Trial of the macro clock gates through global routing") put 34 of 34
-  macro clock pins on their gate, with a clock slew of 59.3 ps, a skew of 64.7 ps and an
-  insertion of 365.2 ps on global-routing parasitics (release 1.1: 59.4, 62.8 and 361.9 ps at the
-  same stage, 51.4, 60.2 and 340.6 ps routed), no overflow, and a power estimate of 93.7 mW.
-- First closing run (record "First closing run of release 1.2"): `make signoff THREADS=12
-  SIGNOFF_ARGS="--record --release"` on a clean checkout of ead7508 with the locked limits beside
-  it built the frozen block to GDS in 208 minutes (release 1.1: 130), but the `signoff` command
-  refuses `--record` with `--release` ("CI and releases compare figures with the record; write it
-  in a run of your own"), so the sign-off did not run inside `make signoff`. The ECO's flow was
-  stopped by hand in its repair stage, after its synthesis, cone copy, placement and scan
-  stitching had run on the gated block.
-- `signoff run --record` by hand on that folder gave SIGNOFF FAIL for the frozen block: setup
-  -22.6 ps at SS (decoder result input to `unexpected_result_reg`), hold -3.7 ps at FF (a column
-  write-mask register to its macro pin) and one M4 spacing spot beside a VDD strap. Every other
-  check passed, and so did every own check: insertion 347.2 ps at SS, skew 64.4 ps, clock slew
-  54.9 / 52.2 / 53.1 ps at SS / TT / FF, 34 of 34 macro clock pins driven by their own gate.
-- Power in that sign-off is 93.15 mW against 171.79 mW for release 1.1 (-45.8%, goal at most
-  137.4 mW). The 34 macro clock pins now draw 24.08 mW against 102.99 mW, and every other group is
-  within 0.4 mW of release 1.1 (the record holds the table by group and kind).
+- SRAM clock gating, the work of release 1.2. Each of the 34 macro clock pins has its own clock
+  gate (ICGx8DC_ASAP7_75t_SL beside its pin), enabled by the access enable that the macro samples
+  at that edge. The 34 pins drew 102.99 mW of release 1.1's 171.79 mW on the workload run (record
+  "Power breakdown of release 1.1") and draw 24.08 mW gated. Both sign-off configurations carry
+  release 1.2's goals on `power_mw` (at most 137.4 mW frozen and 138.5 mW for the ECO).
+- Three mends (record "Layout of the mended design"). The state SRAM port lets only a waiting arm,
+  drain start or PROC_STATE read take the cycle after a context read, so one-beat repetitions run
+  at one beat a cycle. REFUSED_ARMS counts both refusals when an occasion and a PROC_CMD arm are
+  refused in one cycle. Both mode constraint files derate the macros' setup and hold checks by
+  10%, to 55 ps. The testbench runs `ingest_rate` and `refusals` fail on the RTL before the mends
+  and pass after them.
 
-Still open for release 1.2:
+The layout run of 67d6e18 (`make gds THREADS=12`, `signoff run signoff/harq_combiner.toml -j 12
+--record` and `make own-checks`, record "Layout of the mended design") passed every check of the
+`signoff` command and every own check except one goal. Its die was 186.30 x 124.20 um (23,138 um2)
+against the goal of at most 22,954 um2, because the floorplan then sized the core from the cells
+measured after the RTL changes. The floorplan now keeps the outline fixed at freeze, 185.49 x
+123.66 um (99b7a04), and that layout has not been routed. So the frozen block is not signed off at
+the head of main, signoff/pending holds the die-area row, the ECO has not been built on the mended
+design, and no hand-off views were written from it.
 
-- The setup miss comes from placement: the capture flop sat 31 um from the logic that drives it,
-  beside the counter that it feeds. A placement margin of 30 ps and raising early clock leaves to
-  15 ps under the median did not mend it through global routing. Placement now moves such a
-  register beside its D driver (flow/place.tcl, two registers on this design), which took the
-  core paths from -10.0 to +2.4 ps at global routing; it has not been routed or signed off.
-- The hold miss at a macro pin survives routing because the routed repair changes neither
-  registers nor macros.
-- The ECO has not been routed or signed off on the gated block.
-- A closing run now takes about seven hours at 12 threads, and a release needs a record written by
-  a run of the same commit before the run with `--release`.
-- runs/signoff.csv still holds release 1.1's figures, since the run that would have renewed it
-  did not sign off.
+Figures of the layout run of 67d6e18 for the frozen block (the part of the run that measured each
+is in brackets):
+
+| Target (specification) | Limit | Frozen block, layout run of 67d6e18 |
+|---|---|---|
+| Clock | 888.9 ps | setup +6.2 ps at SS, AXI ready outputs +11.5 ps (sign-off) |
+| Hold | no violation at any corner | +4.5 ps at FF, +7.9 ps at TT, +11.8 ps at SS (sign-off); worst macro input +8.6 ps at FF against 55 ps (OpenSTA on the sign-off's parasitics) |
+| Throughput | 1000 beats per 1000 cycles | 1000 (sign-off, bench run `workload`); one-beat repetitions 400 beats in 400 cycles (bench run `ingest_rate`) |
+| Latency, ingest port to accumulator write | at most 9 cycles | 8 cycles (latency script) |
+| Cells | about 50,000 and 18 SRAM macros | 48,359 at synthesis, 57,695 placed, 18 macros (sign-off, design figures) |
+| Starting utilisation | 53% | 52.83% at floorplan in the larger die, 58.17% routed (floorplan report, design figures); 53.31% in the frozen outline (floorplan of 99b7a04) |
+| Outline | 1.5:1, die area goal at most 22,954 um2 | **miss**: die 186.30 x 124.20 um (1.5000), 23,138 um2 (sign-off) |
+| SLVT share | at most 28% of cells | 15.74% (design figures) |
+| Insertion delay | 350 ps (420 through the divider) | 335.4 ps at SS (axi_clk 322.2 ps), 263.2 ps at TT (clock script) |
+| Skew | 80 ps | 58.6 ps (clk), 4.2 ps (axi_clk) at SS (clock script) |
+| Clock slew | 60 ps (SDC, clock path) | 51.2 ps at SS, 50.0 ps at TT, 51.4 ps at FF, no pin over; 34 of 34 macro clock pins on their gate (clock script) |
+| Data slew | 320 ps (library) | worst 284.3 ps, no pin over (sign-off) |
+| Static IR drop | at most 3% per rail | 0.85% VDD, 0.78% VSS (sign-off; estimates: the SRAM power is the specification's figure) |
+| Power | 137.4 mW (release 1.2 goal) | 93.18 mW on the workload run (sign-off) |
+| Scan | 16 chains | 16 chains shift through (scan shift) |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, supply pins on M9 (sign-off) |
+
+Still open:
+
+- The frozen block at the frozen outline needs its layout and sign-off, then the ECO built on it,
+  its sign-off and the hand-off views of both. No script or patch of an earlier ECO or metal change
+  has been left out of the build by these changes.
+- The mutant check leaves three survivors (15, 90 and 102) and coverage is 99.73% of lines and
+  98.90% of branches (runs/runs.rst, Open points).
+- `make signoff` takes longer than one working session at 12 threads (detailed routing alone took
+  136 minutes in the run of 67d6e18), and a release needs a run with `--record` before the run
+  with `--release`.
+- runs/signoff.csv still holds release 1.1's figures, since no run of main has signed off.
 
 ## Release 1.1
 
