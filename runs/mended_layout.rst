@@ -191,3 +191,49 @@ freeze) moved that choice from the frozen die of 185.49 x 123.66 um to 186.30 x 
 3,355 sites by 442 rows (99b7a04), in which the scan netlist fills 53.31%. This layout is
 therefore not the block's final layout, and its database was not used for the ECO or the
 hand-off views.
+
+Trial of the frozen outline through global routing
+--------------------------------------------------
+
+``make global-route THREADS=12`` on 99b7a04, in the same build folder, redid the flow from the
+floorplan in the frozen die of 185.49 x 123.66 um. It was judged at global routing only:
+
+.. code-block:: text
+
+   after repair
+   slow  setup WNS   -75.1 ps  TNS    -204.2 ps  hold WNS    10.5 ps  TNS       0.0 ps
+   clock pins         10100, 54 over 55 ps
+       78.3 ps  clkbuf_3_2_0_u_output_fifo.g_entry[4].entry_clk/A
+       77.0 ps  clkbuf_0_u_output_fifo.g_entry[4].entry_clk/A
+       66.3 ps  clkbuf_4_4_0_g_column[0].u_column.rd_clk/A
+
+The core paths meet (+11.4 ps at ``u_output_fifo.u_output_gate.u_icg/ENA``, flow view; the
+-75.1 ps is the AXI outputs in the flow's mixed-corner view), there is no overflow, and the
+tree's repair inserted 7,068 hold buffers (4,180 in the larger die). The clock slew does not hold:
+the late-load step moved five level-3 buffers of the output FIFO's entry 4 subtree, whose
+registers arrived at 348 to 358 ps, onto the output of that entry's ICGx3_ASAP7_75t_SL gate. The
+gate then drives six BUFx12_ASAP7_75t_SL inputs spread over 57 um (x = 110 to 166 um) and slews
+at 76.9 ps. The run was not routed. The next step is to give such a gate a strong enough drive,
+or the moved loads a driver of their own, before the frozen outline is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global routing
+     - 67d6e18, larger die
+     - 99b7a04, frozen outline
+   * - core setup (flow view)
+     - +10.9 ps
+     - +11.4 ps
+   * - hold at SS (flow view)
+     - +11.4 ps
+     - +10.5 ps
+   * - hold buffers from the tree's repair
+     - 4,180
+     - 7,068
+   * - clock pins over 55 ps
+     - 0, worst 52.8 ps
+     - 54, worst 78.3 ps
+   * - overflow
+     - 0
+     - 0

@@ -309,6 +309,16 @@ without the 4,643.8 um2 of macros.
      - 0
      - 7,929.4
      - mended_layout
+   * - mended design at the frozen outline, trial
+     - 99b7a04
+     - global routing
+     - -75.1 (flow view, AXI outputs), core +11.4
+     - -204.2
+     - +10.5 ps (SS, flow view)
+     - 0
+     - not run
+     - not read
+     - mended_layout
 
 Open points
 -----------

@@ -46,7 +46,10 @@ The layout run of 67d6e18 (`make gds THREADS=12`, `signoff run signoff/harq_comb
 `signoff` command and every own check except one goal. Its die was 186.30 x 124.20 um (23,138 um2)
 against the goal of at most 22,954 um2, because the floorplan then sized the core from the cells
 measured after the RTL changes. The floorplan now keeps the outline fixed at freeze, 185.49 x
-123.66 um (99b7a04), and that layout has not been routed. So the frozen block is not signed off at
+123.66 um (99b7a04). A trial of it through global routing met the core paths (+11.4 ps, flow
+view) without overflow, but 54 clock pins slewed over 55 ps (worst 78.3 ps): the tree moved five
+late buffers of an output FIFO subtree onto its ICGx3_ASAP7_75t_SL gate, which then drives six
+buffers over 57 um. It has not been routed. So the frozen block is not signed off at
 the head of main, signoff/pending holds the die-area row, the ECO has not been built on the mended
 design, and no hand-off views were written from it.
 
@@ -74,6 +77,8 @@ is in brackets):
 
 Still open:
 
+- The clock slew at the frozen outline's gated output FIFO subtree (record "Layout of the mended
+  design") must be mended before that layout is routed.
 - The frozen block at the frozen outline needs its layout and sign-off, then the ECO built on it,
   its sign-off and the hand-off views of both. No script or patch of an earlier ECO or metal change
   has been left out of the build by these changes.
