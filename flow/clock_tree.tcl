@@ -417,19 +417,29 @@ bypass_late_loads
 
 # STRONG BUFFERS
 # A buffer whose loads see a slow edge takes the stronger buffer. On late branches the stronger
-# buffer made the registers later, so only slew decides.
+# buffer made the registers later, so only slew decides. A clock gate of the tree whose loads see
+# a slow edge takes the stronger gate: in the trial of the frozen outline the late-load step moved
+# five level-3 buffers of an output FIFO entry onto that entry's ICGx3 gate, which then drove six
+# BUFx12 over 57 um and slewed at 76.9 ps on global-routing parasitics.
 proc strengthen_slow_buffers {} {
   set block [ord::get_db_block]
   set strong_master [[ord::get_db] findMaster $::env(CLOCK_STRONG_BUFFER)]
+  set strong_gate [[ord::get_db] findMaster $::env(CLOCK_STRONG_GATE)]
   set strong 0
+  set strong_gates 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[[$inst getMaster] getName] ne $::env(CLOCK_BUFFERS) || [string match clkbuf_port* $name] ||
-        [string match clkbuf_trunk* $name] || $name eq "clkbuf_0_clk"} {
+    set master [[$inst getMaster] getName]
+    if {$master eq $::env(CLOCK_GATE_CELL)} {
+      set output_pin GCLK
+    } elseif {$master eq $::env(CLOCK_BUFFERS) && ![string match clkbuf_port* $name] &&
+              ![string match clkbuf_trunk* $name] && $name ne "clkbuf_0_clk"} {
+      set output_pin Y
+    } else {
       continue
     }
     # The tree builder's dummy loads drive nothing.
-    set output_net [[$inst findITerm Y] getNet]
+    set output_net [[$inst findITerm $output_pin] getNet]
     if {$output_net eq "NULL"} {
       continue
     }
@@ -442,13 +452,20 @@ proc strengthen_slow_buffers {} {
         }
       }
     }
-    if {$slow_edge} {
+    if {!$slow_edge} {
+      continue
+    }
+    if {$output_pin eq "GCLK"} {
+      $inst swapMaster $strong_gate
+      incr strong_gates
+      puts "strong gate for a slow edge: $name"
+    } else {
       $inst swapMaster $strong_master
       incr strong
     }
   }
   estimate_parasitics -placement
-  puts "strong buffers for slow edges: $strong"
+  puts "strong buffers for slow edges: $strong, strong gates: $strong_gates"
 }
 
 # REPEATERS
