@@ -193,6 +193,94 @@ foreach net [$block getNets] {
 }
 puts "registers moved off buffer nets: $moved_registers"
 
+# LEAF BUFFERS ACROSS A MACRO
+# The tree builder places a buffer where its topology puts it and legalisation moves it out of a
+# macro to the nearest row, which can be the macro's far side from the buffer's registers. In the
+# frozen outline's trial clkbuf_3_2__f_g_column[2].u_column.ra_clk stood east of column 0's bank 0
+# macro and its twelve registers 20 um west of it. The global router took that leaf net round the
+# macro on M2 and M3 and it slewed at 78.9 ps. A buffer that drives registers, and whose straight
+# line to their centre crosses a macro, moves to that centre; the placement step below legalises
+# it.
+proc crosses_box {x0 y0 x1 y1 box} {
+  lassign $box x_min y_min x_max y_max
+  set t0 0.0
+  set t1 1.0
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  foreach {p q} [list [expr {-$dx}] [expr {$x0 - $x_min}] $dx [expr {$x_max - $x0}] \
+                      [expr {-$dy}] [expr {$y0 - $y_min}] $dy [expr {$y_max - $y0}]] {
+    if {$p == 0} {
+      if {$q < 0} {
+        return 0
+      }
+      continue
+    }
+    set t [expr {double($q) / $p}]
+    if {$p < 0} {
+      set t0 [expr {max($t0, $t)}]
+    } else {
+      set t1 [expr {min($t1, $t)}]
+    }
+    if {$t0 > $t1} {
+      return 0
+    }
+  }
+  return 1
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst findITerm Y] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set count 0
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [pin_location $iterm] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+      incr count
+    }
+  }
+  if {!$count} {
+    continue
+  }
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  lassign [pin_location [$inst findITerm Y]] buffer_x buffer_y
+  set crossed 0
+  set inside 0
+  foreach box $macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      set inside 1
+    } elseif {[crosses_box $buffer_x $buffer_y $x $y $box]} {
+      set crossed 1
+    }
+  }
+  # Registers on both sides of a macro can have their centre inside it; the buffer then stays.
+  if {!$crossed || $inside} {
+    continue
+  }
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  incr moved_leaves
+  puts [format "leaf buffer across a macro: %s from (%.1f, %.1f) to its %d registers' centre (%.1f, %.1f)" \
+    [$inst getName] $buffer_x $buffer_y $count $x $y]
+}
+puts "leaf buffers moved across a macro: $moved_leaves"
+
 # ARRIVALS
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -27,9 +27,119 @@ set report [open [file rootname $::env(OUT_DB)].rpt w]
 puts $report "after global routing"
 report_corner_slack $report
 
+# CLOCK COPIES ON GLOBAL ROUTING
+# The tree is built on placement estimates, and global routing can lay a clock net out as longer
+# chains. In the frozen outline's trial the root net of column 3's write gate, a BUFx24 with 16
+# buffers over 20 x 42 um, read 39.4 ps at its loads on the placement estimate and 65.7 ps here,
+# with the same wire capacitance. A clock buffer whose loads read over CLOCK_REPEATER_SLEW_PS here
+# gets a copy on the same input net for its slow loads on the side of the driver that lies
+# farther from it, halfway between the input's driver and those loads' centre, as the tree step
+# places its copies, so that the loads gain no stage. The later repair sees the new arrivals.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc copy_slow_clock_loads {} {
+  set block [ord::get_db_block]
+  set limit $::env(CLOCK_REPEATER_SLEW_PS)
+  # Every copy is chosen first and made afterwards, so that no timing query runs on a net that
+  # global routing has not seen yet.
+  set plan {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^clkbuf_(port|trunk)} $name]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "CLOCK" ||
+        [$input getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set slow {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] &&
+          [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > $limit} {
+        lappend slow $iterm
+      }
+    }
+    if {![llength $slow]} {
+      continue
+    }
+    # The slow loads on the side of the driver, along the axis of their wider spread, whose mean
+    # distance from it is larger.
+    lassign [pin_location [$inst findITerm Y]] driver_x driver_y
+    set xs {}
+    set ys {}
+    foreach iterm $slow {
+      lassign [pin_location $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$x_spread >= $y_spread ? 0 : 1}]
+    set centre [expr {$axis == 0 ? $driver_x : $driver_y}]
+    set sides {{} {}}
+    foreach iterm $slow {
+      set coordinate [lindex [pin_location $iterm] $axis]
+      lset sides [expr {$coordinate > $centre}] [concat [lindex $sides [expr {$coordinate > $centre}]] [list $iterm]]
+    }
+    set chosen {}
+    set chosen_distance -1
+    foreach side $sides {
+      if {![llength $side]} {
+        continue
+      }
+      set distance 0.0
+      foreach iterm $side {
+        lassign [pin_location $iterm] x y
+        set distance [expr {$distance + (abs($x - $driver_x) + abs($y - $driver_y)) / [llength $side]}]
+      }
+      if {$distance > $chosen_distance} {
+        set chosen $side
+        set chosen_distance $distance
+      }
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $chosen {
+      lassign [pin_location $iterm] pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $chosen]}]
+      set y [expr {$y + $pin_y / [llength $chosen]}]
+    }
+    lassign [pin_location [$input getFirstOutput]] source_x source_y
+    set x [expr {($source_x + $x) / 2}]
+    set y [expr {($source_y + $y) / 2}]
+    lappend plan [list $inst $input $chosen $x $y]
+    puts [format "clock copy on global routing: %s for %d of %d slow loads, at (%.1f, %.1f)" $name \
+      [llength $chosen] [llength $slow] $x $y]
+  }
+  set index 0
+  foreach row $plan {
+    lassign $row inst input chosen x y
+    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_grt_$index]
+    set net [odb::dbNet_create $block clknet_grt_$index]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $net
+    $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $copy setPlacementStatus PLACED
+    foreach iterm $chosen {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr index
+  }
+  puts "clock copies on global routing: [llength $plan]"
+  return [llength $plan]
+}
+
 # REPAIR ON ROUTED PARASITICS
+# The clock copies join the legalisation and incremental routing of the design repair.
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 global_route -start_incremental
+set clock_copies [copy_slow_clock_loads]
 detailed_placement -max_displacement {50 40}
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
@@ -67,6 +177,7 @@ foreach row $clock_slews {
     incr over
   }
 }
+puts $report "clock copies       $clock_copies for loads over $::env(CLOCK_REPEATER_SLEW_PS) ps after global routing"
 puts $report [format "clock pins         %d, %d over 55 ps" [llength $clock_slews] $over]
 foreach row [lrange $clock_slews 0 9] {
   puts $report [format "  %6.1f ps  %s" {*}$row]
