@@ -213,8 +213,7 @@ tree's repair inserted 7,068 hold buffers (4,180 in the larger die). The clock s
 the late-load step moved five level-3 buffers of the output FIFO's entry 4 subtree, whose
 registers arrived at 348 to 358 ps, onto the output of that entry's ICGx3_ASAP7_75t_SL gate. The
 gate then drives six BUFx12_ASAP7_75t_SL inputs spread over 57 um (x = 110 to 166 um) and slews
-at 76.9 ps. The run was not routed. The next step is to give such a gate a strong enough drive,
-or the moved loads a driver of their own, before the frozen outline is routed.
+at 76.9 ps. The run was not routed.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +236,160 @@ or the moved loads a driver of their own, before the frozen outline is routed.
    * - overflow
      - 0
      - 0
+
+Clock slew at the frozen outline
+--------------------------------
+
+Three changes to the clock steps followed, each judged at global routing in the same build folder
+(``make global-route THREADS=12``, restarting from the clock tree stage).
+
+The tree step now gives a clock gate of the register tree whose loads see an edge slower than
+45 ps the stronger gate, ICGx8DC_ASAP7_75t_SL, as it gives slow buffers BUFx24 (3d5162f). It
+took the gates of output FIFO entries 1, 3 and 4. Global routing then showed 44 clock pins over
+55 ps, worst 78.9 ps, on five nets with two other causes:
+
+.. code-block:: text
+
+   net (driver)                                       loads  over 55 ps  worst
+   clknet_3_2__leaf_g_column[2].u_column.ra_clk          13          12   78.9 ps
+   clknet_0_g_column[3].u_column.u_wr_gate.gated_clk     16          12   65.7 ps
+   clknet_1_0__leaf_u_front.check_clk                    10           6   63.9 ps
+   clknet_0_g_column[2].u_column.u_wr_gate.gated_clk     16           7   63.3 ps
+   clknet_0_g_column[0].u_column.rd_clk                  16           7   62.9 ps
+
+- The first net's buffer stood at (77.8, 95.0) um, just east of column 0's bank 0 macro, and its
+  twelve registers at x = 57 to 60 um, west of it. The tree builder places a buffer where its
+  topology puts it, and legalisation had moved this one out of the macro to the macro's far
+  side. The global router took the leaf net round the macro's south end on M2 and M3. The tree
+  step now moves a buffer that drives registers, and whose straight line to their centre crosses
+  a macro, to that centre, unless the centre lies inside a macro (00b65d3). It moved 14 leaf
+  buffers, the farthest by 46 um (x plus y).
+- The other four are inner nets on M4 and M5. Their loads read 37.9 to 53.3 ps on the placement
+  estimate that the tree is built with and 62.9 to 65.7 ps on global routing. For the write
+  gate's root net of column 3 both read 18.6 to 19.0 fF of wire, so the difference is the
+  routed topology's resistance, which the placement estimate does not see. The global routing
+  stage now gives a clock buffer whose loads read over 55 ps (CLOCK_REPEATER_SLEW_PS) after the
+  design repair a copy on the same input net, for the slow loads on the side of the driver that
+  lies farther from it, halfway between the input's driver and those loads' centre (00b65d3). It
+  made six copies; the repair that follows sees their arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global routing
+     - 99b7a04
+     - 3d5162f
+     - 00b65d3
+   * - core setup (flow view)
+     - +11.4 ps
+     - +11.4 ps
+     - +1.2 ps
+   * - hold at SS (flow view)
+     - +10.5 ps
+     - +11.9 ps
+     - +13.5 ps
+   * - clock pins over 55 ps
+     - 54 of 10,100, worst 78.3 ps
+     - 44 of 10,100, worst 78.9 ps
+     - 0 of 10,106, worst 53.4 ps
+   * - overflow
+     - 0
+     - 0
+     - 0
+
+The run of 3d5162f was stopped at the start of detailed routing. The core setup margin of
+00b65d3 at global routing is 10 ps smaller than before (``u_control.process_received[263]_reg``,
++1.2 ps); the routed repair swaps threshold voltages on such paths.
+
+Routed run of 00b65d3
+---------------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on 00b65d3, in the same build folder: the flow
+restarted from detailed routing, since the clock tree and global routing stages above were
+already those of 00b65d3 and the stages before the clock tree were those of the trial of 99b7a04,
+whose inputs are unchanged. Detailed routing took about 140 minutes (18,601, 2,791 and 2,188
+violations after the first three passes, none at the end). The routed repair read setup at
++7.6 ps before and after it, slowed one hold candidate and swapped 21 slew drivers to faster
+cells. The sign-off ran beside the ECO's flow at three jobs:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 1178 s
+           fail slew/func/SS: 68 pins over; worst _82589_/A 0.3764 ns (at most 0.32)
+           fail slew/func/TT: 100 pins over; worst _82589_/A 0.3902 ns (at most 0.32)
+           fail slew/func/FF: 110 pins over; worst _82589_/A 0.418 ns (at most 0.32)
+           (the same three in shift mode)
+   PASS  slack        36 of 36 items passed, 1181 s
+   PASS  ir           2 of 2 items passed, 1485 s
+   PASS  mutants      2 of 2 items passed, 2657 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail pending/die_area_um2: nothing fails under the pending row harq_combiner:goals:die_area_um2: remove the row
+   figures: bench_beats_per_kcycle=1000 synth_cells=48359 die_area_um2=22938 core_area_um2=21621 cell_area_um2=7957.7 wire_length_um=4.5989e+05 power_mw=93.448 period_ns=0.8889 setup_slack_ns=0.007623 hold_slack_ns=0.004214 timed_endpoints=38334 exceptions=8 excepted_endpoints=8 max_delays_ns=0.8889
+   SIGNOFF FAIL harq_combiner (not signed off): 26 passed; failed: electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The die area goal is met (22,938 um2 against at most 22,954), so the pending row for it is
+removed. Setup is +7.6 ps at SS (``res_valid`` to
+``u_control.u_process_state.g_process[53].decode_flag_reg``), the AXI ready outputs +17.7 ps,
+hold +4.2 ps at FF in both modes (a bank write-mask register to a scan input in column 3),
++12.7 ps at TT and +14.4 ps at SS. IR drop is 1.09% on VDD and 0.93% on VSS, and the power on the
+workload is 93.45 mW. Every other check passed (bench, coverage, mutants with survivors 15, 90 and
+102, gate-level simulation, equivalence, LVS, DRC, routing, clocks, constraints).
+
+The electrical failure is one net. net3822 is the output of ``place3822``, a buffer that the
+placement's design repair put in front of 176 loads; the routed repair swapped it from
+BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL. OpenSTA with the slow libraries, the final database
+and the functional mode file reads the same slew on the flow's own routed parasitics and on the
+sign-off's: 56 ps at the buffer's output and 376 ps at its far loads, with 16.7 fF of wire and
+110 to 143 fF of pins on the net. A faster cell at the driver cannot bring the far loads under
+the limit; the loads need to be split over more buffers, which the routed repair does not do.
+The miss stands in signoff/pending.
+
+The own checks (``make own-checks``, part of the same ``make signoff``) passed but for the clock
+script's insertion delay: 356.6 ps at SS against 350 ps, at ``u_output_fifo.entries[1438]_reg``
+(277.7 ps at TT, 235.9 ps at FF). Its clock comes through leaf buffer ``clkbuf_leaf_27_clk``,
+output FIFO entry 7's ICGx3_ASAP7_75t_SL gate and three BUFx12 levels
+(``clkbuf_0_``, ``clkbuf_3_2_0_`` and ``clkbuf_4_5__f_u_output_fifo.g_entry[7].entry_clk``). The
+tree step had moved only that entry's ``clkbuf_3_7_0_`` buffer ahead of its input, since it judges
+the arrivals on placement estimates. The miss stands in signoff/pending as an own row. The other
+figures: skew 66.5 ps at SS (axi_clk 4.2 ps, insertion 345.0 ps), clock slew 49.1 / 47.4 /
+48.8 ps at SS / TT / FF with no pin over 60 ps, 34 of 34 macro clock pins on their own gate
+(worst gate output 38.5 ps), SLVT 16.29% of 57,792 cells, utilisation 58.83% routed, latency 8
+cycles, 16 scan chains shifting, reset check passing. The power breakdown equals the sign-off's
+93.45 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power by group (mW, TT, workload run)
+     - Run of 67d6e18
+     - Run of 00b65d3
+   * - macro clock pins
+     - 24.08
+     - 24.08
+   * - macro other pins and leakage
+     - 2.83
+     - 2.83
+   * - macro estimate of the specification
+     - 41.20
+     - 41.20
+   * - clock network
+     - 9.10
+     - 9.42
+   * - registers
+     - 7.84
+     - 7.81
+   * - hold buffers
+     - 1.63
+     - 1.51
+   * - port buffers
+     - 0.26
+     - 0.27
+   * - other logic
+     - 6.25
+     - 6.33
+   * - total
+     - 93.18
+     - 93.45
+
+The ECO's flow started on this run's final database beside the sign-off. It had not finished
+when this record was written, so the ECO is not signed off, and no hand-off views were written.

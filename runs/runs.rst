@@ -319,6 +319,36 @@ without the 4,643.8 um2 of macros.
      - not run
      - not read
      - mended_layout
+   * - frozen outline, stronger gates for slow edges, stopped at the start of detailed routing
+     - 3d5162f
+     - global routing
+     - -74.6 (flow view, AXI outputs), core +11.4
+     - -202.7
+     - +11.9 ps (SS, flow view)
+     - 0
+     - not run
+     - not read
+     - mended_layout
+   * - frozen outline, leaf buffers across macros moved, clock copies on global routing
+     - 00b65d3
+     - global routing
+     - -81.0 (flow view, AXI outputs), core +1.2
+     - -235.6
+     - +13.5 ps (SS, flow view)
+     - 0
+     - not run
+     - not read
+     - mended_layout
+   * - frozen outline, routed and signed off, FAIL on one net's data slew
+     - 00b65d3
+     - signed off, FAIL (electrical; own insertion delay 356.6 ps)
+     - +7.6
+     - 0.0
+     - +4.2 ps (FF)
+     - 0
+     - 0
+     - 7,957.7
+     - mended_layout
 
 Open points
 -----------

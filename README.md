@@ -11,8 +11,8 @@ core clock.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the frozen block's final database from the layout run of 67d6e18 (record "Layout
-of the mended design" in runs/), whose die is larger than the frozen outline, drawn by
+The picture is the frozen block's final database from the layout run of 00b65d3 at the frozen
+outline (record "Layout of the mended design" in runs/), drawn by
 scripts/layout_picture.py (`make picture`). Standard cells are coloured by the
 top-level unit in their instance name: ingest front (u_front) orange, lane columns 0 to 3
 (g_column[0] to g_column[3]) dark blue, light blue, teal and violet, process control (u_control)
@@ -41,53 +41,68 @@ later changes:
   10%, to 55 ps. The testbench runs `ingest_rate` and `refusals` fail on the RTL before the mends
   and pass after them.
 
-The layout run of 67d6e18 (`make gds THREADS=12`, `signoff run signoff/harq_combiner.toml -j 12
---record` and `make own-checks`, record "Layout of the mended design") passed every check of the
-`signoff` command and every own check except one goal. Its die was 186.30 x 124.20 um (23,138 um2)
-against the goal of at most 22,954 um2, because the floorplan then sized the core from the cells
-measured after the RTL changes. The floorplan now keeps the outline fixed at freeze, 185.49 x
-123.66 um (99b7a04). A trial of it through global routing met the core paths (+11.4 ps, flow
-view) without overflow, but 54 clock pins slewed over 55 ps (worst 78.3 ps): the tree moved five
-late buffers of an output FIFO subtree onto its ICGx3_ASAP7_75t_SL gate, which then drives six
-buffers over 57 um. It has not been routed. So the frozen block is not signed off at
-the head of main, signoff/pending holds the die-area row, the ECO has not been built on the mended
-design, and no hand-off views were written from it.
+The layout run of 00b65d3 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` in one build folder
+under /var/cache, restarting from the clock tree stage; record "Layout of the mended design")
+built the frozen block at the frozen outline, 185.49 x 123.66 um, from the mended RTL and
+constraints to GDS and signed it off. `signoff` gave SIGNOFF FAIL harq_combiner, 26 passed,
+failed: electrical and goals. Electrical fails on one data net over the 320 ps slew limit
+(net3822, 176 loads, the output of the placement repair's buffer place3822), which stands in
+signoff/pending. Goals fails only because the pending die-area row of the earlier run had
+nothing left under it (die 22,938 um2 against at most 22,954); that row is removed. Every other
+check passed. Of the own checks (`make own-checks`), the clock script fails on the insertion
+delay: 356.6 ps at SS against 350 ps, at a register of output FIFO entry 7, whose subtree is the
+entry's gate and three buffer levels. Every other own check passed (see the table).
+The ECO's flow was started on that run's final database and had not finished; the ECO is not
+signed off and no hand-off views were written from the mended design.
 
-Figures of the layout run of 67d6e18 for the frozen block (the part of the run that measured each
+The clock steps changed on the way (record "Layout of the mended design", section "Clock slew
+at the frozen outline"): a register-tree clock gate with a slow edge takes the stronger gate, a
+leaf buffer that a macro separates from its registers moves to their centre, and after the
+design repair on global-routing parasitics a clock buffer whose loads read over 55 ps gets a
+copy for its slow loads.
+
+Figures of the layout run of 00b65d3 for the frozen block (the part of the run that measured each
 is in brackets):
 
-| Target (specification) | Limit | Frozen block, layout run of 67d6e18 |
+| Target (specification) | Limit | Frozen block, layout run of 00b65d3 |
 |---|---|---|
-| Clock | 888.9 ps | setup +6.2 ps at SS, AXI ready outputs +11.5 ps (sign-off) |
-| Hold | no violation at any corner | +4.5 ps at FF, +7.9 ps at TT, +11.8 ps at SS (sign-off); worst macro input +8.6 ps at FF against 55 ps (OpenSTA on the sign-off's parasitics) |
+| Clock | 888.9 ps | setup +7.6 ps at SS (`res_valid` to a process decode flag), AXI ready outputs +17.7 ps (sign-off) |
+| Hold | no violation at any corner | +4.2 ps at FF (func and shift), +12.7 ps at TT, +14.4 ps at SS (sign-off) |
 | Throughput | 1000 beats per 1000 cycles | 1000 (sign-off, bench run `workload`); one-beat repetitions 400 beats in 400 cycles (bench run `ingest_rate`) |
 | Latency, ingest port to accumulator write | at most 9 cycles | 8 cycles (latency script) |
-| Cells | about 50,000 and 18 SRAM macros | 48,359 at synthesis, 57,695 placed, 18 macros (sign-off, design figures) |
-| Starting utilisation | 53% | 52.83% at floorplan in the larger die, 58.17% routed (floorplan report, design figures); 53.31% in the frozen outline (floorplan of 99b7a04) |
-| Outline | 1.5:1, die area goal at most 22,954 um2 | **miss**: die 186.30 x 124.20 um (1.5000), 23,138 um2 (sign-off) |
-| SLVT share | at most 28% of cells | 15.74% (design figures) |
-| Insertion delay | 350 ps (420 through the divider) | 335.4 ps at SS (axi_clk 322.2 ps), 263.2 ps at TT (clock script) |
-| Skew | 80 ps | 58.6 ps (clk), 4.2 ps (axi_clk) at SS (clock script) |
-| Clock slew | 60 ps (SDC, clock path) | 51.2 ps at SS, 50.0 ps at TT, 51.4 ps at FF, no pin over; 34 of 34 macro clock pins on their gate (clock script) |
-| Data slew | 320 ps (library) | worst 284.3 ps, no pin over (sign-off) |
-| Static IR drop | at most 3% per rail | 0.85% VDD, 0.78% VSS (sign-off; estimates: the SRAM power is the specification's figure) |
-| Power | 137.4 mW (release 1.2 goal) | 93.18 mW on the workload run (sign-off) |
+| Cells | about 50,000 and 18 SRAM macros | 48,359 at synthesis, 57,792 placed, 18 macros (sign-off, design figures) |
+| Starting utilisation | 53% | 53.31% at floorplan, 58.83% routed (floorplan report, design figures) |
+| Outline | 1.5:1, die area goal at most 22,954 um2 | die 185.49 x 123.66 um, 22,938 um2 (sign-off) |
+| SLVT share | at most 28% of cells | 16.29% (design figures) |
+| Insertion delay | 350 ps (420 through the divider) | **miss**: 356.6 ps at SS (`u_output_fifo.entries[1438]_reg`, output FIFO entry 7), 277.7 ps at TT; axi_clk 345.0 ps (clock script) |
+| Skew | 80 ps | 66.5 ps (clk), 4.2 ps (axi_clk) at SS (clock script) |
+| Clock slew | 60 ps (SDC, clock path) | 49.1 ps at SS, 47.4 ps at TT, 48.8 ps at FF, no pin over; 34 of 34 macro clock pins on their gate (clock script) |
+| Data slew | 320 ps (library) | **miss**: 376 ps at SS, 390 ps at TT, 418 ps at FF on net3822, no other net over (sign-off) |
+| Static IR drop | at most 3% per rail | 1.09% VDD, 0.93% VSS (sign-off; estimates: the SRAM power is the specification's figure) |
+| Power | 137.4 mW (release 1.2 goal) | 93.45 mW on the workload run (sign-off) |
 | Scan | 16 chains | 16 chains shift through (scan shift) |
 | Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, supply pins on M9 (sign-off) |
 
 Still open:
 
-- The clock slew at the frozen outline's gated output FIFO subtree (record "Layout of the mended
-  design") must be mended before that layout is routed.
-- The frozen block at the frozen outline needs its layout and sign-off, then the ECO built on it,
-  its sign-off and the hand-off views of both. No script or patch of an earlier ECO or metal change
-  has been left out of the build by these changes.
+- The insertion delay miss at output FIFO entry 7 (356.6 ps at SS, own clock script; the late-load
+  step of the tree judges arrivals on placement estimates, which this subtree's routed arrival
+  exceeds). It stands in signoff/pending as an own row.
+- The data slew miss on net3822 (signoff/pending). The routed repair only swaps threshold
+  voltages; this net needs its 176 loads split over buffers and an incremental route, as a stage
+  on the routed database, then the frozen block's sign-off again.
+- The ECO built on the frozen block's final database, its sign-off, and the hand-off views of
+  both configurations (`make handoff`). No script or patch of an earlier ECO or metal change has
+  been left out of the build by these changes.
 - The mutant check leaves three survivors (15, 90 and 102) and coverage is 99.73% of lines and
   98.90% of branches (runs/runs.rst, Open points).
 - `make signoff` takes longer than one working session at 12 threads (detailed routing alone took
-  136 minutes in the run of 67d6e18), and a release needs a run with `--record` before the run
-  with `--release`.
+  about 140 minutes in the run of 00b65d3), and a release needs a run with `--record` before the
+  run with `--release`.
 - runs/signoff.csv still holds release 1.1's figures, since no run of main has signed off.
+- flow/global_route.tcl and flow/clock_tree.tcl each compute a centre of pins with the same six
+  lines; they were left as they are, since moving them into flow/common.tcl would change every
+  stage's inputs after the run.
 
 ## Release 1.1
 
