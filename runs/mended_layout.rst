@@ -271,7 +271,13 @@ took the gates of output FIFO entries 1, 3 and 4. Global routing then showed 44 
   stage now gives a clock buffer whose loads read over 55 ps (CLOCK_REPEATER_SLEW_PS) after the
   design repair a copy on the same input net, for the slow loads on the side of the driver that
   lies farther from it, halfway between the input's driver and those loads' centre (00b65d3). It
-  made six copies; the repair that follows sees their arrivals.
+  made six copies; the repair that follows sees their arrivals. Two earlier runs of this stage
+  stopped before the kept version: the first compared the slews, which OpenSTA gives in ps, with a
+  limit in seconds, planned 1,262 copies and then stopped in the design repair with EST-0104
+  (inconsistent parasitics state); the second planned the six copies but stopped the same way,
+  since the copies had their own incremental routing ahead of the design repair. The step now
+  chooses every copy before it makes any, and its copies join the incremental routing that
+  follows the design repair.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +313,7 @@ Routed run of 00b65d3
 ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on 00b65d3, in the same build folder: the flow
 restarted from detailed routing, since the clock tree and global routing stages above were
 already those of 00b65d3 and the stages before the clock tree were those of the trial of 99b7a04,
-whose inputs are unchanged. Detailed routing took about 140 minutes (18,601, 2,791 and 2,188
+whose inputs are unchanged. Detailed routing took 144 minutes (18,601, 2,791 and 2,188
 violations after the first three passes, none at the end). The routed repair read setup at
 +7.6 ps before and after it, slowed one hold candidate and swapped 21 slew drivers to faster
 cells. The sign-off ran beside the ECO's flow at three jobs:
@@ -391,5 +397,8 @@ cycles, 16 scan chains shifting, reset check passing. The power breakdown equals
      - 93.18
      - 93.45
 
-The ECO's flow started on this run's final database beside the sign-off. It had not finished
-when this record was written, so the ECO is not signed off, and no hand-off views were written.
+The ECO's flow started on this run's final database beside the sign-off: synthesis, the cone
+copy, placement and repair took 6 minutes, and its detailed routing read 20,217 violations after
+the first pass (45 minutes). It was stopped by hand there, since it could not finish within the
+session and the frozen block needs another layout for the two misses. The ECO is not signed off,
+and no hand-off views were written.

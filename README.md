@@ -41,8 +41,9 @@ later changes:
   10%, to 55 ps. The testbench runs `ingest_rate` and `refusals` fail on the RTL before the mends
   and pass after them.
 
-The layout run of 00b65d3 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` in one build folder
-under /var/cache, restarting from the clock tree stage; record "Layout of the mended design")
+The layout run of 00b65d3 (`make global-route THREADS=12`, restarting from the clock tree stage,
+then `make signoff THREADS=12 SIGNOFF_ARGS=--record`, in one build folder under /var/cache;
+record "Layout of the mended design")
 built the frozen block at the frozen outline, 185.49 x 123.66 um, from the mended RTL and
 constraints to GDS and signed it off. `signoff` gave SIGNOFF FAIL harq_combiner, 26 passed,
 failed: electrical and goals. Electrical fails on one data net over the 320 ps slew limit
@@ -52,8 +53,10 @@ nothing left under it (die 22,938 um2 against at most 22,954); that row is remov
 check passed. Of the own checks (`make own-checks`), the clock script fails on the insertion
 delay: 356.6 ps at SS against 350 ps, at a register of output FIFO entry 7, whose subtree is the
 entry's gate and three buffer levels. Every other own check passed (see the table).
-The ECO's flow was started on that run's final database and had not finished; the ECO is not
-signed off and no hand-off views were written from the mended design.
+The ECO's flow started on that run's final database and was stopped by hand in its detailed
+routing (20,217 violations after the first pass), since it could not finish within the session
+and the frozen block needs another layout for the two misses; the ECO is not signed off and no
+hand-off views were written from the mended design.
 
 The clock steps changed on the way (record "Layout of the mended design", section "Clock slew
 at the frozen outline"): a register-tree clock gate with a slow edge takes the stronger gate, a
@@ -97,7 +100,7 @@ Still open:
 - The mutant check leaves three survivors (15, 90 and 102) and coverage is 99.73% of lines and
   98.90% of branches (runs/runs.rst, Open points).
 - `make signoff` takes longer than one working session at 12 threads (detailed routing alone took
-  about 140 minutes in the run of 00b65d3), and a release needs a run with `--record` before the
+  144 minutes in the run of 00b65d3), and a release needs a run with `--record` before the
   run with `--release`.
 - runs/signoff.csv still holds release 1.1's figures, since no run of main has signed off.
 - flow/global_route.tcl and flow/clock_tree.tcl each compute a centre of pins with the same six
