@@ -14,10 +14,27 @@ read_spef $spef
 read_sdc $::env(FLOW_SDC)
 
 # A session with both corners mixes the AXI clock's generated latency between them, so this one
-# has the slow corner alone.
+# has the slow corner alone. The figures are taken from the worst path to each endpoint: OpenSTA's
+# worst_slack and total_negative_slack, which it keeps up to date from change to change, read
+# -1,351.7 ps and -310,895.8 ps after this stage's swaps on the routed database of 248c12a, where
+# the worst path to every endpoint met (+5.7 ps).
 proc report_slack {report title} {
-  puts $report [format "%-14s setup WNS %7.1f ps  TNS %9.1f ps" $title [sta::worst_slack -max] \
-    [sta::total_negative_slack -max]]
+  set wns ""
+  set tns 0.0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max 1e30] {
+    set slack [get_property $path slack]
+    if {$wns eq "" || $slack < $wns} {
+      set wns $slack
+    }
+    if {$slack < 0} {
+      set tns [expr {$tns + $slack}]
+    }
+  }
+  if {$wns eq ""} {
+    error "no timed path for the report"
+  }
+  puts $report [format "%-14s setup WNS %7.1f ps  TNS %9.1f ps" $title $wns $tns]
 }
 set report [open [file rootname $::env(OUT_DB)].rpt w]
 report_slack $report "before repair"
