@@ -9,6 +9,8 @@ FROZEN_SYNTH = $(FLOW_DIR)/1_synth.v
 ECO_ADDED_REGISTERS ?= 18
 ECO_BIN_UM ?= 5
 ECO_BIN_FILL ?= 0.7
+# Rounds in which each new cell moves to the mean of its nets, after the spreading (eco/place.tcl).
+ECO_RELAX_ROUNDS ?= 6
 # The routed fix round: the hold margin at the fast corner, the delay buffer (used only where a
 # slower flavour leaves a miss) and its delay at the fast and slow corners (the sign-off's FF and
 # SS reports of the ECO run on run 7's database read 13 and 28 ps for this buffer in chains; the
@@ -73,7 +75,7 @@ $(ECO_FLOW_STAMPS)/frozen_except.stamp: $(ECO_FLOW_DIR)/2_cones.odb eco-flow-for
 
 $(ECO_FLOW_STAMPS)/3_1_place.stamp: $(ECO_FLOW_DIR)/2_cones.odb eco-flow-force
 	@$(STAMP) $@ $< $(ECO_FLOW_DIR)/2_cones_cells.txt eco/place.tcl flow/common.tcl \
-	  $(call settings_of,ECO_BIN_UM ECO_BIN_FILL)
+	  $(call settings_of,ECO_BIN_UM ECO_BIN_FILL ECO_RELAX_ROUNDS)
 
 $(ECO_FLOW_STAMPS)/3_2_scan_stitch.stamp: $(ECO_FLOW_DIR)/3_1_place.odb eco-flow-force
 	@$(STAMP) $@ $< eco/scan.py $(call settings_of,SCAN_CHAINS)
@@ -130,7 +132,7 @@ $(ECO_FLOW_DIR)/frozen_except.toml: $(ECO_FLOW_STAMPS)/frozen_except.stamp
 	@$(PYTHON) eco/frozen_except.py $(ECO_FLOW_DIR)/2_cones.rpt $(ECO_FLOW_DIR)/1_synth_registers.rpt $@
 
 $(ECO_FLOW_DIR)/3_1_place.odb: $(ECO_FLOW_STAMPS)/3_1_place.stamp
-	$(call eco_stage,$(ECO_FLOW_DIR)/2_cones.odb,ECO_CELLS=$(ECO_FLOW_DIR)/2_cones_cells.txt ECO_BIN_UM=$(ECO_BIN_UM) ECO_BIN_FILL=$(ECO_BIN_FILL) \
+	$(call eco_stage,$(ECO_FLOW_DIR)/2_cones.odb,ECO_CELLS=$(ECO_FLOW_DIR)/2_cones_cells.txt ECO_BIN_UM=$(ECO_BIN_UM) ECO_BIN_FILL=$(ECO_BIN_FILL) ECO_RELAX_ROUNDS=$(ECO_RELAX_ROUNDS) \
 	  $(OPENROAD_CMD) eco/place.tcl)
 
 $(ECO_FLOW_DIR)/3_2_scan_stitch.odb: $(ECO_FLOW_STAMPS)/3_2_scan_stitch.stamp
