@@ -597,3 +597,220 @@ The ECO's flow (``make eco-gds THREADS=9``) had been started on the final databa
 beside its first sign-off. Its detailed routing read 20,662 violations after the first pass (20
 minutes) and was stopped by hand in the second, since the frozen database it was built on was
 about to change. The ECO is not signed off and no hand-off views were written.
+
+The routed repair's setup report
+--------------------------------
+
+A session of our own (OpenROAD, four threads) ran the routed repair's slow-corner script on the
+routed database of 4618300 with the stage's extraction read back, the swap list's writing left
+out. It printed the bogus line again: OpenSTA's ``sta::worst_slack -max`` read -1,351.7 ps and
+``sta::total_negative_slack -max`` -310,895.8 ps after the swaps, while the worst path to each of
+27,516 endpoints (``find_timing_paths -endpoint_path_count 1``) met, the worst at +5.7 ps. With a
+full timing query after every single swap (the same script with a report between the steps) the
+incremental figures stayed right (+5.7 ps at the end), and ``sta::network_changed`` left no timing
+at all (1e42), so the fault lies in OpenSTA's incremental worst-slack figures after this sequence
+of cell swaps and slack queries. The stage's report now sums the worst path to each endpoint
+(1762fe8): in the same session it reads -9.8 ps before and +5.7 ps (TNS 0) after the repair.
+
+``make gds THREADS=4`` at 1762fe8 in a copy of the signed-off build folder restarted at the routed
+repair (its script had changed), wrote a database byte for byte equal to the signed-off one, and
+so left the final database and GDS unchanged, since their stamps read the same content.
+
+The frozen flow from an empty folder at 8cf1cf0
+-----------------------------------------------
+
+``make gds THREADS=6`` on a fresh clone of 8cf1cf0 with an empty build folder under /var/cache
+was run beside the ECO's flow. Synthesis, scan replacement, floorplan, pins, macros, grid, taps,
+global placement, scan stitching, detailed placement and the clock tree wrote files byte for byte
+equal to those of the signed-off layout (made at 13 to 14 threads). The global routing stage's
+database differed in its bytes but held the same 62,439 instances with the same masters,
+places and orientations, the same connections of all 59,365 nets, the same route guides, and
+the same stage report and late-branch list. Detailed routing was stopped twice by hand after
+about 40 minutes, because with the ECO's detailed routing beside it the two used 40 of the
+machine's 47 GB; it was not run again in this session, so ``make gds`` from an empty folder has
+not been run to its end at the head of main.
+
+Hand-off views of the frozen block
+----------------------------------
+
+``make handoff-views THREADS=1`` wrote the frozen block's views from the signed-off database and
+GDS, each timing view in a session of its own for one corner and mode. The stand-alone reads of
+the hand-off SDC (OpenSTA 3.1.0, hand-off netlist, SPEF and libraries) gave the mode files'
+figures:
+
+.. code-block:: text
+
+   mode  corner  setup (ps)                       hold (ps)
+   func  SS        5.69  unexpected_result_reg/D   13.62  u_output_fifo.entries[849]_reg/SI
+   func  TT       38.61  axi_awready               11.38  u_output_fifo.entries[849]_reg/SI
+   func  FF       54.30  axi_awready                5.20  g_column[1].u_column.ac_beat_select_bank[2]_reg/SI
+   shift SS      515.43                            13.17
+   shift TT      605.13                            11.49 (mode file 11.48)
+   shift FF      653.74                             5.20
+
+The Liberty views differ by corner as they should: the clock-to-output of ``axi_awready`` is
+410.8 to 412.2 ps at SS, 314.2 to 314.4 ps at TT and 260.4 to 261.0 ps at FF, and the clock
+tree's latest arrival 341.7, 261.4 and 221.0 ps.
+
+ECO on the signed-off database: first run
+-----------------------------------------
+
+``make eco-gds THREADS=8`` at 8cf1cf0 (the routed repair of 1762fe8 from its fifth stage on) on
+the signed-off final database, with the ECO's synthesis of the previous session reused by its
+stamp. The cone copy changed 210 registers, added 1,380 cells (18 flops) and removed 208;
+placement spread 1,350 of them to bins under 70% fill, 18.4 um from their seeds on average and
+34.3 um at most; the repair before routing added 39 cells, and on placement parasitics its worst clk-group path
+met by +7.3 ps (``u_control.process_received[233]_reg/D``). Global routing took 278 s (614,664 um), detailed routing of every net 91
+minutes at eight threads (20,662, 3,594, 2,658, 45, 2, 1, 1 and 0 violations), 41,314 wires
+differing from the frozen database. The routed repair then read:
+
+.. code-block:: text
+
+   before repair  setup WNS  -349.8 ps  TNS   -2435.4 ps
+   after repair   setup WNS  -156.3 ps  TNS    -314.7 ps
+   hold candidates    200, 7 with hierarchical names
+   cells slowed       62, 7 with hierarchical names
+   slew drivers       48, 46 from output pins at the slow corner
+   slew drivers left  15
+   cells swapped      220
+
+The worst path (``g_column[2].u_column.ra_weight[1]_reg`` to ``g_column[2].u_column.rd_llr[10]_reg/D``)
+ran through thirteen new cells that sat in two groups of bins, around (60, 114) um and (75, 80)
+um, and crossed between them four times; its nets had 15 to 65 um of pin spread and up to 28.6 fF
+of routed load on x1 cells. The fix round's first sessions read hold at FF down to -8.45 ps at
+``g_column[3].u_column.ra_llr[10]_reg/D``: every net was routed again, and the net from
+``clkbuf_2_1_0_g_column[3].u_column.ra_clk`` to its two leaf buffers came out at 24.9 fF against
+12.4 fF in the frozen block, so the leaf under it, which clocks 13 RA registers and the two new
+weight flops of column 3, arrived 26 ps later at FF (237.7 against 211.5 ps). A slower capture
+flop made those endpoints worse, so the round began to add delay buffers; it was stopped by hand
+in its incremental detailed routing (967 violations at 90% of its first pass), since the setup
+miss needed a new placement in any case.
+
+ECO placement: relaxation of the new cells
+------------------------------------------
+
+The spreading moves each new cell, one at a time, to the nearest bin with room, so cells of one
+cone can land on both sides of a full stretch of rows. Six rounds now follow it (c1ce6d8), in
+which each new cell leaves its bin and goes to the mean of its nets' centres (clock and supply
+nets left out), or to the nearest bin with room to that point. The rounds moved 593, 360, 201, 136,
+108 and 77 cells by over half a bin. On the same cone copy, a session of our own ran the ECO's
+global routing on the database after the repair before routing and timed it on global-routing
+parasitics (both corners in one session, so the AXI ready outputs read the flow view's -70 to -80 ps):
+
+.. code-block:: text
+
+   placement            global routing   clk group, worst (slow)          worst new path
+   spread (first run)   614,664 um       -235.2 ps  g_column[2] rd_llr[10]   -235.2 ps
+   spread and relaxed   593,971 um         +2.7 ps  stale_result_reg/D        +11.9 ps (g_column[2] rd_llr[4])
+
+The routed first run had lost a further 115 ps on that path between global and detailed
+routing. A setup margin of 50 ps for the repair before routing, tried on the relaxed placement,
+changed one cell (``eco_cone_1453``, NAND2x1 RVT to SLVT) and was left out.
+
+ECO on the signed-off database: run of c1ce6d8
+-----------------------------------------------
+
+``make eco-gds THREADS=10`` on a clone of c1ce6d8, with the signed-off frozen build folder as its
+build/flow, rebuilt the ECO from the cone copy on. The copy changed the same 210 registers (1,380
+cells added, 18 of them flops, 208 removed); the spreading put 1,350 cells into bins under 70% fill
+(18.8 um from their seeds on average, 38.9 um at most) and the six relaxation rounds moved 593,
+360, 201, 136, 108 and 77 of them. The repair before routing added 36 cells:
+
+.. code-block:: text
+
+   before repair, placement parasitics
+   slow  setup WNS   -69.1 ps  TNS    -220.6 ps  hold WNS   -16.7 ps  TNS     -31.0 ps
+   after repair
+   slow  setup WNS   -69.1 ps  TNS    -185.8 ps  hold WNS    11.3 ps  TNS       0.0 ps
+   clk group worst   u_control.process_received[233]_reg/D   +7.31 ps
+
+The -69.1 ps are the AXI ready outputs, which the flow's view times with both corners in one
+session; sign-off times them one corner at a time. Global routing took 250 s for 593,971 um.
+Detailed routing of every net ran 62 minutes at ten threads (4,211 s for the stage) and read
+20,704, 3,147, 2,551, 58, 6, 6 and 0 violations, with 41,231 routed nets differing from the
+frozen database. The routed repair then had little to do:
+
+.. code-block:: text
+
+   before repair  setup WNS     6.3 ps  TNS       0.0 ps
+   after repair   setup WNS     6.3 ps  TNS       0.0 ps
+   hold candidates    20, 3 with hierarchical names
+   cells slowed       9, 3 with hierarchical names
+   slew drivers       14, 14 from output pins at the slow corner
+   slew drivers left  0
+   cells swapped      23
+
+The fix round found no hold endpoint under its 5 ps margin and no slew driver within 20 ps of
+its limit, on the sign-off's extraction one corner and mode a session, so it added and changed
+nothing (1,067 s):
+
+.. code-block:: text
+
+   fix round sessions (ps)      setup WNS before/after   hold WNS before/after
+     FF func                        52.6     52.6               5.3      5.3
+     FF shift                      652.7    652.7               5.3      5.3
+     SS func                         6.3      6.3              17.9     17.9
+     SS shift                      515.3    515.3              18.5     18.5
+
+The clock detour of the first run, on the net from ``clkbuf_2_1_0_g_column[3].u_column.ra_clk``
+to its two leaf buffers, did not come back, and the ECO's fix round with delay buffers and
+incremental routing was not needed, so it has still not completed a run.
+
+``signoff run signoff/harq_combiner_eco.toml -j 12 --record`` in the clone (with the locked
+limits beside it, so the lock check ran) gave **SIGNOFF PASS harq_combiner_eco: 29 passed**, not
+applicable antenna, rebuilt, levels, faults and record:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 176 s
+   PASS  frozen       7 of 7 items passed, 242 s
+           note: placement: frozen.except allows 208 changes
+           note: clock_tree: frozen.except allows 18 changes
+   PASS  rtl          7 of 7 items passed, 781 s
+           note: not a full proof: 190 of 27492 compare points rest on 20000 random cycles
+   figures: ... power_mw=94.735 period_ns=0.8889 setup_slack_ns=0.006265 hold_slack_ns=0.005333
+
+Setup is +6.3 ps at SS (+36.7 ps at TT, +52.6 ps at FF) and hold +5.3 ps at FF (+11.3 ps at TT,
++17.9 ps at SS). The frozen check counts 1,416 cells added, 208 removed, 23 resized, none moved
+and 40,098 nets rerouted; IR drop is 1.23% on VDD and 0.88% on VSS, power 94.73 mW on the
+workload run, and no pin is over the slew or capacitance limit. The equivalence of the patched
+RTL to the ECO netlist (the sign-off's rtl check) is not a full proof: 190 of its 27,492 compare
+points rest on 20,000 random cycles, as in release 1.1's ECO (191 of 27,455).
+
+``make eco-own-checks`` on the same sources, database and the sign-off's parasitics passed every
+check:
+
+.. code-block:: text
+
+   reset xcheck: PASS
+   latency: 8 cycles (limit 9): PASS
+   scan shift: PASS           (16 chains simulated for 561 cycles at 10 ns)
+   PASS SLVT share: 16.02 % of 59618 cells, limit 28 %
+   utilisation        59.21 %
+   PASS clk insertion delay: 336.5 ps at u_control.process_received[49]_reg/CLK, limit 350 ps
+   PASS clk skew: 58.4 ps, ... limit 80 ps
+   PASS axi_clk insertion delay: 320.9 ps at request_data[8]_reg/CLK, limit 420 ps
+   PASS clock slew: 59.3 ps at clkbuf_4_5__f_g_column[3].u_column.rd_clk/A, limit 60 ps
+   Sign-off power_mw in report.json is 94.73 mW, this total is 94.73 mW
+
+The clock slew at that leaf buffer's input, 59.3 ps at SS (56.4 at TT, 57.1 at FF), is 0.7 ps
+under the limit and the thinnest margin of any figure of the ECO. The buffer feeds
+column 3's read-address registers, whose clock net the ECO routes again.
+
+``make eco-handoff THREADS=1`` then wrote the ECO's views, each timing view in a session of its
+own for one corner and mode. The pin order file (615 rows) matched the abstract, and the
+stand-alone reads of the hand-off SDC gave the mode files' figures:
+
+.. code-block:: text
+
+   mode  corner  setup (ps)                  hold (ps)
+   func  SS        6.26  stale_result_reg/D   17.88  u_output_fifo.entries[849]_reg/SI
+   func  TT       36.73  axi_awready          11.27  g_column[1].u_column.in_a[6]_reg/SI
+   func  FF       52.57  axi_awready           5.33  g_column[3].u_column.ra_llr[5]_reg/SI
+   shift SS      515.34                       18.51
+   shift TT      603.63                       11.27
+   shift FF      652.69 (mode file 652.70)     5.33
+
+The Liberty views differ by corner: the clock-to-output of ``axi_awready`` is 415.3 to 416.8 ps
+at SS, 317.6 to 317.8 ps at TT and 263.1 to 263.7 ps at FF, and the clock tree's latest arrival
+341.3, 260.9 and 219.4 ps.

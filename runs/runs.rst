@@ -399,6 +399,36 @@ without the 4,643.8 um2 of macros.
      - 0
      - 7,913.4
      - mended_layout
+   * - ECO on the signed-off database, flow of 8cf1cf0 with the routed repair of 1762fe8, stopped by hand in the fix round
+     - 8cf1cf0 and 1762fe8, with the ECO's patches
+     - routed repair, then the fix round's incremental detailed routing (stopped)
+     - -156.3 (after the routed repair; -349.8 before)
+     - -314.7
+     - -8.45 ps (FF, fix round's first sessions)
+     - 0
+     - not run
+     - not read
+     - mended_layout
+   * - ECO placement relaxation (c1ce6d8), global routing of the same cone copy in a session of our own
+     - c1ce6d8, with the ECO's patches
+     - global routing
+     - +2.7 (clk group, global-routing parasitics)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - mended_layout
+   * - ECO of c1ce6d8 on the signed-off database, clone with the signed-off frozen build folder
+     - c1ce6d8, with the ECO's patches
+     - ECO GDS, its whole sign-off (SIGNOFF PASS, 29 passed), own checks (all pass) and hand-off views
+     - +6.3
+     - 0
+     - +5.3 ps (FF)
+     - 0
+     - 0 judged
+     - 8,041.3
+     - mended_layout
 
 Open points
 -----------

@@ -41,20 +41,59 @@ later changes:
   10%, to 55 ps. The testbench runs `ingest_rate` and `refusals` fail on the RTL before the mends
   and pass after them.
 
-The frozen block of main is signed off: `signoff` gave **SIGNOFF PASS harq_combiner, 28 passed**
-(the lock check included) on the database of the layout run of 4618300 after the routed repair of
-248c12a, and every own check passed (`make own-checks`). The layout run of 4618300 (`make place`,
-`make global-route` and `make gds` at 13 to 14 threads from an empty build folder under
-/var/cache on a new machine; record "Layout of the mended design", section "Layout of 4618300")
-built the frozen block at the frozen outline from the mended RTL and constraints. Its sign-off
-missed hold by 1.0 ps at FF on one scan connection through two hold buffers already at RVT, which
-the routed repair could not slow. The routed repair of 248c12a then names the launching register
-of such a path and takes it to RVT; `make gds THREADS=14` restarted at the routed repair in a
-copy of that build folder, and `signoff run signoff/harq_combiner.toml -j 13 --record` from this
-checkout, with that folder as build/, gave the PASS (section "Hold on scan connections: run of
-248c12a"). `make gds` from an empty folder at 248c12a has not been run. signoff/pending is empty.
+Both configurations of main are signed off, each by its own run of the `signoff` command with the
+lock check included, and both pass every own check:
 
-Two flow changes took the two misses of the run of 00b65d3 before detailed routing:
+| Configuration | `signoff` command | Own checks | Run |
+|---|---|---|---|
+| Frozen block (signoff/harq_combiner.toml) | SIGNOFF PASS, 28 passed | all pass | layout run of 4618300, routed repair of 248c12a |
+| ECO, repetition weighting (signoff/harq_combiner_eco.toml) | SIGNOFF PASS, 29 passed | all pass | ECO run of c1ce6d8 on the frozen block's signed-off database |
+
+The layout run of 4618300 (`make place`, `make global-route` and `make gds` at 13 to 14 threads
+from an empty build folder under /var/cache; record "Layout of the mended design", section
+"Layout of 4618300") built the frozen block at the frozen outline from the mended RTL and
+constraints. Its sign-off missed hold by 1.0 ps at FF on one scan connection through two hold
+buffers already at RVT, which the routed repair could not slow. The routed repair of 248c12a
+names the launching register of such a path and takes it to RVT; `make gds THREADS=14` restarted
+at the routed repair in a copy of that build folder, and `signoff run signoff/harq_combiner.toml
+-j 13 --record` gave the PASS (section "Hold on scan connections: run of 248c12a"). The routed
+repair's report now sums its setup figures from the worst path to each endpoint (1762fe8), since
+OpenSTA's incremental worst slack had printed -1,351.7 ps after the swaps where every endpoint
+met; `make gds` at 1762fe8 restarted at that stage and wrote the same database byte for byte.
+
+The ECO run of c1ce6d8 (`make eco-gds THREADS=10` on a clone whose build/flow was the signed-off
+frozen build folder; sections "ECO on the signed-off database" of the same record) copied the
+changed cones into the signed-off database, placed the new cells with the relaxation of c1ce6d8,
+routed every net again and needed only 23 threshold-voltage swaps in the routed repair and none
+in the fix round. `signoff run signoff/harq_combiner_eco.toml -j 12 --record`, `make
+eco-own-checks` and `make eco-handoff` then ran in the same clone. The hand-off views of both
+configurations are written, and each hand-off SDC read alone in OpenSTA gave its mode file's
+worst setup and hold at SS, TT and FF (to 0.01 ps). runs/signoff.csv holds the figures of both
+PASS runs, and signoff/pending is empty.
+
+Figures of main (the part of the run that measured each is in brackets):
+
+| Target (specification) | Limit | Frozen block, run of 4618300 and 248c12a | ECO, run of c1ce6d8 |
+|---|---|---|---|
+| Clock | 888.9 ps | setup +5.7 ps at SS, +38.6 ps at TT (sign-off) | setup +6.3 ps at SS, +36.7 ps at TT (sign-off) |
+| Hold | no violation at any corner | +5.2 ps at FF (func and shift), +11.4 ps at TT, +13.2 ps at SS (sign-off) | +5.3 ps at FF, +11.3 ps at TT, +17.9 ps at SS (sign-off) |
+| Throughput | 1000 beats per 1000 cycles | 1000 (sign-off, bench run `workload`); one-beat repetitions 400 beats in 400 cycles (bench run `ingest_rate`) | 1000 (sign-off, bench run `workload`) |
+| Latency, ingest port to accumulator write | at most 9 cycles | 8 cycles (latency script) | 8 cycles (latency script) |
+| Cells | about 50,000 and 18 SRAM macros | 48,359 at synthesis, 58,410 placed and routed, 18 macros (sign-off, design figures) | 49,714 at synthesis, 59,618 placed and routed, 18 macros (sign-off, design figures) |
+| Starting utilisation | 53% | 53.31% at floorplan, 58.62% routed (floorplan report, design figures) | outline kept, 59.21% routed (design figures) |
+| Outline | 1.5:1, die area goal at most 22,954 um2 | die 185.49 x 123.66 um, 22,938 um2 (sign-off) | the same (sign-off, frozen check) |
+| SLVT share | at most 28% of cells | 15.80% (design figures) | 16.02% (design figures) |
+| Insertion delay | 350 ps (420 through the divider) | 337.3 ps at SS (`g_column[3]` bank 2 write-address register), 265.4 ps at TT; axi_clk 317.8 ps (clock script) | 336.5 ps at SS (`u_control.process_received[49]_reg`), 264.5 ps at TT; axi_clk 320.9 ps (clock script) |
+| Skew | 80 ps | 58.9 ps (clk), 3.1 ps (axi_clk) at SS (clock script) | 58.4 ps (clk), 3.1 ps (axi_clk) at SS (clock script) |
+| Clock slew | 60 ps (SDC, clock path) | 50.9 ps at SS, 46.3 ps at TT, 45.0 ps at FF, no pin over; 34 of 34 macro clock pins on their gate (clock script) | 59.3 ps at SS, 56.4 ps at TT, 57.1 ps at FF, no pin over; 34 of 34 macro clock pins on their gate (clock script) |
+| Data slew | 320 ps (library) | no pin over (sign-off) | worst 295.3 ps, no pin over (sign-off) |
+| Static IR drop | at most 3% per rail | 1.05% on the worse rail, 7.37 mV (sign-off; estimates: the SRAM power is the specification's figure) | 1.23% VDD, 0.88% VSS, 8.63 mV (sign-off; estimates, as for the frozen block) |
+| Power | 137.4 mW frozen, 138.5 mW ECO (release 1.2 goals) | 93.25 mW on the workload run (sign-off) | 94.73 mW on the workload run (sign-off) |
+| Scan | 16 chains | 16 chains shift through (scan shift) | 16 chains with the 18 new flops shift through (scan shift) |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed (sign-off) | M2 to M7 routed (sign-off) |
+| Size of the change | | | 1,416 cells added, 208 removed, 23 resized, none moved, 40,098 nets rerouted (sign-off, frozen check) |
+
+The flow changes that took the two misses of the run of 00b65d3 before detailed routing:
 
 - The flow constraints keep a data net to at most 24 loads, so the design repairs split a net
   like net3822 (176 loads behind one buffer, 376 ps at SS routed, where placement and global
@@ -71,53 +110,39 @@ leaf buffer that a macro separates from its registers moves to their centre, and
 design repair on global-routing parasitics a clock buffer whose loads read over 55 ps gets a
 copy for its slow loads.
 
+The ECO placement changed too (c1ce6d8): after the spreading, each new cell moves in six rounds
+to the mean of its nets' centres, or to the nearest bin with room to it. Without that, the first
+ECO run on the signed-off database left one weighted LLR of column 2 crossing 35 um four times,
+and setup at -156.3 ps after the routed repair.
+
 The stage 5_4 "fixes on the routed database" (`make route-fixes`, flow/route_fixes.tcl) is kept
 in the tree outside `make gds` and CI: it runs at 4ef5f86 and later on a routed database of this
 flow, and its one run, on the routed database of 00b65d3, stopped in detailed routing. The
 new layout no longer needs it.
 
-Figures of the frozen block from the layout run of 4618300 with the routed repair of 248c12a (the
-part of the run that measured each is in brackets):
-
-| Target (specification) | Limit | Frozen block, run of 4618300 and 248c12a |
-|---|---|---|
-| Clock | 888.9 ps | setup +5.7 ps at SS, +38.6 ps at TT (sign-off) |
-| Hold | no violation at any corner | +5.2 ps at FF (func and shift), +11.4 ps at TT, +13.2 ps at SS (sign-off) |
-| Throughput | 1000 beats per 1000 cycles | 1000 (sign-off, bench run `workload`); one-beat repetitions 400 beats in 400 cycles (bench run `ingest_rate`) |
-| Latency, ingest port to accumulator write | at most 9 cycles | 8 cycles (latency script) |
-| Cells | about 50,000 and 18 SRAM macros | 48,359 at synthesis, 58,410 placed and routed, 18 macros (sign-off, design figures) |
-| Starting utilisation | 53% | 53.31% at floorplan, 58.62% routed (floorplan report, design figures) |
-| Outline | 1.5:1, die area goal at most 22,954 um2 | die 185.49 x 123.66 um, 22,938 um2 (sign-off) |
-| SLVT share | at most 28% of cells | 15.80% (design figures) |
-| Insertion delay | 350 ps (420 through the divider) | 337.3 ps at SS (`g_column[3]` bank 2 write-address register), 265.4 ps at TT; axi_clk 317.8 ps (clock script) |
-| Skew | 80 ps | 58.9 ps (clk), 3.1 ps (axi_clk) at SS (clock script) |
-| Clock slew | 60 ps (SDC, clock path) | 50.9 ps at SS, 46.3 ps at TT, 45.0 ps at FF, no pin over; 34 of 34 macro clock pins on their gate (clock script) |
-| Data slew | 320 ps (library) | no pin over (sign-off) |
-| Static IR drop | at most 3% per rail | 1.05% on the worse rail, 7.37 mV (sign-off; estimates: the SRAM power is the specification's figure) |
-| Power | 137.4 mW (release 1.2 goal) | 93.25 mW on the workload run (sign-off) |
-| Scan | 16 chains | 16 chains shift through (scan shift) |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed (sign-off) |
-
 Still open:
 
-- The ECO built on the frozen block's final database, its sign-off, and the hand-off views of
-  both configurations (`make handoff`). The ECO's flow was started on the final database of
-  4618300 before the routed repair of 248c12a and stopped by hand in its detailed routing, since
-  that database was about to change; it has to run on the signed-off database.
-- A release run (`make signoff`) from an empty folder at the head of main.
+- A release run (`make signoff`) from an empty folder at the head of main. `make gds` from an
+  empty folder has not been run to its end since the mends: a run at 8cf1cf0 matched the signed-off
+  layout in content through global routing and was stopped in detailed routing (record "Layout of
+  the mended design", section "The frozen flow from an empty folder at 8cf1cf0").
+- The equivalence of the patched RTL to the ECO netlist is not a full proof: the sign-off's rtl
+  check passed with 190 of its 27,492 compare points resting on 20,000 random cycles.
+- The ECO's worst clock pin (`clkbuf_4_5__f_g_column[3].u_column.rd_clk/A`, on a net that the ECO
+  routes again) is 0.7 ps under the 60 ps limit at SS (59.3 ps), the thinnest margin of any
+  figure.
+- The ECO fix round's branch with delay buffers and incremental routing has still not completed a
+  run: the first ECO run on the signed-off database was stopped by hand in it, and the signed-off
+  ECO run did not need it.
 - The mutant check leaves three survivors (15, 90 and 102) and coverage is 99.73% of lines and
   98.90% of branches (runs/runs.rst, Open points).
-- runs/signoff.csv holds the frozen block's figures of the PASS above and the ECO's of release
-  1.1.
 - flow/global_route.tcl and flow/clock_tree.tcl each compute a centre of pins with the same six
   lines; flow/late_branches.tcl repeats flow/route_fixes.tcl's branch procedures (the latter is
   kept as it ran) and flow/clock_tree.tcl's latest-arrival procedure. They were left as they are,
   since moving them into flow/common.tcl would change every stage's inputs.
-- The routed repair's report prints a setup WNS of about -1,351.7 ps after the repair when it has
-  swapped a register, while the database and extraction it leaves read +5.7 ps in a session of
-  our own and in the sign-off; the cause in the stage's session was not found.
 - flow/route_fixes.tcl retries a DRT-1231 stop by reading the pin's name from the error message,
   which holds only "DRT-1231"; that retry cannot match and has never run.
+- The hand-off views were not read into a chip-level run.
 
 ## Release 1.1
 
@@ -284,7 +309,7 @@ Verilator 5, Rumur (Debian package `rumur`, for `make model` only) and pytest (D
 | `make model` | the two Murphi models (outside CI) |
 | `make handoff` | the hand-off views of the frozen block and of the ECO from their final databases and GDS into build/handoff/harq_combiner and build/handoff/harq_combiner_eco: GDS, two netlists, LEF abstract, Liberty views at SS, TT and FF for each mode, SPEF for each corner, SDC for each mode and corner and the pin file (doc/integration.rst); `make handoff-views` and `make eco-handoff` build one of them |
 | `make eco-sources`, `make eco-model-tests` | a copy of the sources with the ECO's patches applied under build/eco/src, and the patched model's tests |
-| `make eco-gds` | the ECO on the frozen block's final database (which `make gds` must have built) into build/eco/flow: synthesis of the patched sources, the changed cones copied into the routed database, the new cells placed with every frozen cell locked, the new flops stitched, repair, every net routed again, the frozen flow's routed repair, a routed fix round (stage 5_2_fix, eco/fix_round.sh: slower threshold voltages at hold endpoints within 5 ps at FF, faster ones for drivers within 20 ps of a slew limit, judged on the sign-off's extraction one corner and mode a session; delay buffers and incremental routing only for an endpoint that would still miss), finish and the GDS |
+| `make eco-gds` | the ECO on the frozen block's final database (which `make gds` must have built) into build/eco/flow: synthesis of the patched sources, the changed cones copied into the routed database, the new cells placed with every frozen cell locked, the new flops stitched, repair, every net routed again, the frozen flow's routed repair, a routed fix round (stage 5_2_fix, eco/fix_round.sh: slower threshold voltages at hold endpoints within 5 ps at FF, faster ones for drivers within 20 ps of a slew limit, judged on the sign-off's extraction one corner and mode a session; delay buffers and incremental routing only for an endpoint that would still miss), finish and the GDS; 108 minutes from the cone copy to the GDS at `THREADS=10` in the ECO run of c1ce6d8 |
 | `make eco-signoff`, `make eco-own-checks` | the `signoff` run of the ECO (signoff/harq_combiner_eco.toml) and the own checks on its sources, database and parasitics |
 | `make signoff` | the frozen flow to GDS; then its `signoff` run and own checks (`make own-checks`) on three cores beside the ECO's flow to GDS on THREADS (log in build/eco/gds.log); then the ECO's `signoff` run and own checks; `SIGNOFF_ARGS=--record` renews both rows of runs/signoff.csv; 292 minutes at `THREADS=12` in the release run of release 1.1 |
 
