@@ -814,3 +814,39 @@ stand-alone reads of the hand-off SDC gave the mode files' figures:
 The Liberty views differ by corner: the clock-to-output of ``axi_awready`` is 415.3 to 416.8 ps
 at SS, 317.6 to 317.8 ps at TT and 263.1 to 263.7 ps at FF, and the clock tree's latest arrival
 341.3, 260.9 and 219.4 ps.
+
+Both configurations from an empty folder at 608538a
+---------------------------------------------------
+
+A fresh clone of 608538a with an empty build folder under /var/cache (and the locked limits
+beside it) ran ``make gds THREADS=10`` through detailed placement, which was then stopped in the
+clock tree step and followed by ``make signoff THREADS=12 SIGNOFF_ARGS=--record``, which went on
+from the clock tree. The stages up to the clock tree had written the same bytes at six and at 13 to 14 threads
+before (section "The frozen flow from an empty folder at 8cf1cf0"). The whole run took 215
+minutes from synthesis to the ECO's own checks.
+
+The frozen block came out as the signed-off one. Global routing gave the same report and branch
+list; detailed routing read the same violations in every pass (18,578, 2,931, 2,024, 41, 2, 2 and
+0); the final DEF and netlist are byte for byte those of the layout of 4618300 after the routed
+repair of 248c12a, ``strmcmp`` finds no difference between the two GDS files, and the SPEF differs
+only in its date line. The ECO built on it gave a DEF byte for byte equal to that of the ECO run
+of c1ce6d8 and a GDS that ``strmcmp`` finds equal. The routed repair's report of this run reads
++5.7 ps after the repair, where the signed-off run's read -1,351.7 ps (the report of 1762fe8).
+
+.. code-block:: text
+
+   SIGNOFF PASS harq_combiner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own checks passed
+   SIGNOFF PASS harq_combiner_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   own checks passed
+   frozen block and ECO signed off
+
+Both sign-off runs checked the lock, and their figures equal those already in runs/signoff.csv,
+so ``--record`` left it unchanged. The own checks gave the same figures as before (frozen block:
+insertion 337.3 ps, skew 58.9 ps, SLVT 15.80%; ECO: insertion 336.5 ps, skew 58.4 ps, clock
+slew 59.3 ps, SLVT 16.02%).
+
+``make handoff-views THREADS=1`` and ``make eco-handoff THREADS=1`` then wrote the views of both
+configurations in the same folder. Both pin files (615 rows) matched their abstracts, and every
+stand-alone read of a hand-off SDC gave the figures listed above for the frozen block and the
+ECO (the mode files' figures to 0.01 ps).

@@ -429,6 +429,16 @@ without the 4,643.8 um2 of macros.
      - 0 judged
      - 8,041.3
      - mended_layout
+   * - make signoff of 608538a from an empty build folder: frozen block and ECO, then hand-off views
+     - 608538a, and with the ECO's patches
+     - GDS of both, both whole sign-offs (SIGNOFF PASS, 28 and 29 passed), own checks of both (all pass), hand-off views
+     - frozen +5.7; ECO +6.3
+     - 0
+     - frozen +5.2 ps, ECO +5.3 ps (FF)
+     - 0
+     - 0 judged
+     - frozen 7,913.4, ECO 8,041.3
+     - mended_layout
 
 Open points
 -----------

@@ -41,39 +41,41 @@ later changes:
   10%, to 55 ps. The testbench runs `ingest_rate` and `refusals` fail on the RTL before the mends
   and pass after them.
 
-Both configurations of main are signed off, each by its own run of the `signoff` command with the
-lock check included, and both pass every own check:
+Both configurations of main are signed off. `make signoff THREADS=12 SIGNOFF_ARGS=--record` on a
+fresh clone of 608538a with an empty build folder (after `make gds THREADS=10` had built it through
+detailed placement; 215 minutes in all; record "Layout of the mended design", section "Both
+configurations from an empty folder at 608538a") gave, with the lock check included:
 
-| Configuration | `signoff` command | Own checks | Run |
-|---|---|---|---|
-| Frozen block (signoff/harq_combiner.toml) | SIGNOFF PASS, 28 passed | all pass | layout run of 4618300, routed repair of 248c12a |
-| ECO, repetition weighting (signoff/harq_combiner_eco.toml) | SIGNOFF PASS, 29 passed | all pass | ECO run of c1ce6d8 on the frozen block's signed-off database |
+| Configuration | `signoff` command | Own checks |
+|---|---|---|
+| Frozen block (signoff/harq_combiner.toml) | SIGNOFF PASS, 28 passed | all pass |
+| ECO, repetition weighting (signoff/harq_combiner_eco.toml) | SIGNOFF PASS, 29 passed | all pass |
 
-The layout run of 4618300 (`make place`, `make global-route` and `make gds` at 13 to 14 threads
-from an empty build folder under /var/cache; record "Layout of the mended design", section
-"Layout of 4618300") built the frozen block at the frozen outline from the mended RTL and
-constraints. Its sign-off missed hold by 1.0 ps at FF on one scan connection through two hold
-buffers already at RVT, which the routed repair could not slow. The routed repair of 248c12a
-names the launching register of such a path and takes it to RVT; `make gds THREADS=14` restarted
-at the routed repair in a copy of that build folder, and `signoff run signoff/harq_combiner.toml
--j 13 --record` gave the PASS (section "Hold on scan connections: run of 248c12a"). The routed
-repair's report now sums its setup figures from the worst path to each endpoint (1762fe8), since
-OpenSTA's incremental worst slack had printed -1,351.7 ps after the swaps where every endpoint
-met; `make gds` at 1762fe8 restarted at that stage and wrote the same database byte for byte.
+`make handoff-views THREADS=1` and `make eco-handoff THREADS=1` then wrote the hand-off views of
+both from the same folder, and each hand-off SDC read alone in OpenSTA gave its mode file's worst
+setup and hold at SS, TT and FF (to 0.01 ps). signoff/pending is empty, and runs/signoff.csv holds
+the figures of both configurations.
 
-The ECO run of c1ce6d8 (`make eco-gds THREADS=10` on a clone whose build/flow was the signed-off
-frozen build folder; sections "ECO on the signed-off database" of the same record) copied the
-changed cones into the signed-off database, placed the new cells with the relaxation of c1ce6d8,
-routed every net again and needed only 23 threshold-voltage swaps in the routed repair and none
-in the fix round. `signoff run signoff/harq_combiner_eco.toml -j 12 --record`, `make
-eco-own-checks` and `make eco-handoff` then ran in the same clone. The hand-off views of both
-configurations are written, and each hand-off SDC read alone in OpenSTA gave its mode file's
-worst setup and hold at SS, TT and FF (to 0.01 ps). runs/signoff.csv holds the figures of both
-PASS runs, and signoff/pending is empty.
+That run rebuilt exactly the layouts that had been signed off before it: the frozen block of the
+layout run of 4618300 after the routed repair of 248c12a, and the ECO run of c1ce6d8 on it. Their
+final DEF files are equal byte for byte, `strmcmp` finds their GDS files equal, and the sign-off
+figures are the same. How those layouts were reached:
 
-Figures of main (the part of the run that measured each is in brackets):
+- The layout run of 4618300 built the frozen block from the mended RTL and constraints. Its
+  sign-off missed hold by 1.0 ps at FF on one scan connection through two hold buffers already at
+  RVT, which the routed repair could not slow. The routed repair of 248c12a names the launching
+  register of such a path and takes it to RVT (section "Hold on scan connections: run of
+  248c12a"). The routed repair's report sums its setup figures from the worst path to each
+  endpoint since 1762fe8, because OpenSTA's incremental worst slack had printed -1,351.7 ps after
+  the swaps where every endpoint met.
+- The ECO copies the changed cones into the frozen block's final database, places the new cells
+  with the relaxation of c1ce6d8, routes every net again, and needed only 23 threshold-voltage
+  swaps in the routed repair and none in the fix round (sections "ECO on the signed-off database").
 
-| Target (specification) | Limit | Frozen block, run of 4618300 and 248c12a | ECO, run of c1ce6d8 |
+Figures of main, from the run of 608538a above (the part of the run that measured each is in
+brackets):
+
+| Target (specification) | Limit | Frozen block | ECO |
 |---|---|---|---|
 | Clock | 888.9 ps | setup +5.7 ps at SS, +38.6 ps at TT (sign-off) | setup +6.3 ps at SS, +36.7 ps at TT (sign-off) |
 | Hold | no violation at any corner | +5.2 ps at FF (func and shift), +11.4 ps at TT, +13.2 ps at SS (sign-off) | +5.3 ps at FF, +11.3 ps at TT, +17.9 ps at SS (sign-off) |
@@ -122,10 +124,7 @@ new layout no longer needs it.
 
 Still open:
 
-- A release run (`make signoff`) from an empty folder at the head of main. `make gds` from an
-  empty folder has not been run to its end since the mends: a run at 8cf1cf0 matched the signed-off
-  layout in content through global routing and was stopped in detailed routing (record "Layout of
-  the mended design", section "The frozen flow from an empty folder at 8cf1cf0").
+- `signoff run --release` has not been run, and main is not tagged as a release.
 - The equivalence of the patched RTL to the ECO netlist is not a full proof: the sign-off's rtl
   check passed with 190 of its 27,492 compare points resting on 20,000 random cycles.
 - The ECO's worst clock pin (`clkbuf_4_5__f_g_column[3].u_column.rd_clk/A`, on a net that the ECO
@@ -311,6 +310,6 @@ Verilator 5, Rumur (Debian package `rumur`, for `make model` only) and pytest (D
 | `make eco-sources`, `make eco-model-tests` | a copy of the sources with the ECO's patches applied under build/eco/src, and the patched model's tests |
 | `make eco-gds` | the ECO on the frozen block's final database (which `make gds` must have built) into build/eco/flow: synthesis of the patched sources, the changed cones copied into the routed database, the new cells placed with every frozen cell locked, the new flops stitched, repair, every net routed again, the frozen flow's routed repair, a routed fix round (stage 5_2_fix, eco/fix_round.sh: slower threshold voltages at hold endpoints within 5 ps at FF, faster ones for drivers within 20 ps of a slew limit, judged on the sign-off's extraction one corner and mode a session; delay buffers and incremental routing only for an endpoint that would still miss), finish and the GDS; 108 minutes from the cone copy to the GDS at `THREADS=10` in the ECO run of c1ce6d8 |
 | `make eco-signoff`, `make eco-own-checks` | the `signoff` run of the ECO (signoff/harq_combiner_eco.toml) and the own checks on its sources, database and parasitics |
-| `make signoff` | the frozen flow to GDS; then its `signoff` run and own checks (`make own-checks`) on three cores beside the ECO's flow to GDS on THREADS (log in build/eco/gds.log); then the ECO's `signoff` run and own checks; `SIGNOFF_ARGS=--record` renews both rows of runs/signoff.csv; 292 minutes at `THREADS=12` in the release run of release 1.1 |
+| `make signoff` | the frozen flow to GDS; then its `signoff` run and own checks (`make own-checks`) on three cores beside the ECO's flow to GDS on THREADS (log in build/eco/gds.log); then the ECO's `signoff` run and own checks; `SIGNOFF_ARGS=--record` renews both rows of runs/signoff.csv; 292 minutes at `THREADS=12` in the release run of release 1.1, 215 minutes from an empty folder at 608538a (12 threads from the clock tree on) |
 
 `build/` is the working folder and is never committed.
